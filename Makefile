@@ -14,6 +14,7 @@ all: place
 include flow/synth.mk
 include flow/pnr.mk
 include model/model.mk
+include tb/tb.mk
 
 # ----------------------------------------------------------------------
 # Sign-off runs while working
@@ -42,6 +43,49 @@ test-compliance: $(BUILD)/cells/approved.txt
 # Reference model tests
 test-model:
 	python3 -m pytest -q tests
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+.PHONY: views
+VIEWS_DIR := $(BUILD)/views
+
+views: $(VIEWS_DIR)/haast_lsu_ss.lib $(VIEWS_DIR)/haast_lsu_ff.lib $(FLOW_DIR)/6_final.gds
+	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/haast_lsu.gds
+
+$(VIEWS_DIR)/haast_lsu_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* FUNC_SDC=$(FUNC_SDC) \
+	  DONT_USE=$(DONT_USE) openroad -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || { tail -n 30 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------
+
+# Rebuilds the block to GDS, runs every check of the sign-off command and
+# then the project's own checks on the routed block. Each step runs even
+# when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_STEPS := gds views signoff-run scan-sim-final reset-sim compliance-final check-floorplan-final
+
+.PHONY: signoff signoff-run scan-sim-final compliance-final check-floorplan-final
+
+signoff:
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+signoff-run: $(FLOW_DIR)/6_final.gds
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/haast_lsu
+
+scan-sim-final: $(FLOW_DIR)/6_final.odb
+	$(MAKE) scan-sim SCAN_ODB=$(FLOW_DIR)/6_final.odb
+
+compliance-final: $(FLOW_DIR)/6_final.odb
+	python3 scripts/compliance.py --approved $(BUILD)/cells/approved.txt $(FLOW_DIR)/6_final.def
+
+check-floorplan-final: $(FLOW_DIR)/6_final.odb
+	$(ODB_PY) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_floorplan.odb --placed $< \
+	  --chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
 
 # ----------------------------------------------------------------------
 # Test command (CI)

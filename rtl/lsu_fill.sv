@@ -283,10 +283,12 @@ module lsu_fill
   assign bank_write  = ~command_evict;
   assign bank_row    = {command_set, command_evict ? read_beat : command_beat};
 
-  // Fill beat held from acceptance to its bank write
+  // The beat register loads in every cycle that the port is ready, so it
+  // holds the accepted beat until its bank write. The late fill valid thus
+  // stays off the gate enable, whose clock arrives a tree level early.
   lsu_clock_gate u_fill_data_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (fill_ready),
     .scan_en   (scan_en),
     .gated_clk (fill_data_clk)
   );

@@ -80,6 +80,7 @@ module lsu_l0
   logic                                    low_new;
   logic                                    drain_valid;
   logic [L0_ENTRIES-1:0][WAYS*COLUMNS-1:0] entry_bank;
+  logic [L0_ENTRIES-1:0][1:0]              entry_column;
   logic [L0_ENTRIES-1:0][ROW_BITS-1:0]     entry_row;
   logic [L0_ENTRIES-1:0][SET_BITS-1:0]     entry_set;
 
@@ -222,9 +223,10 @@ module lsu_l0
         rank <= rank - {2'd0, |(drain_select & older[e])};
     end
 
-    assign entry_bank[e] = (WAYS*COLUMNS)'(1) << {entry_way[e], entry_dw[e][1:0]};
-    assign entry_row[e]  = entry_dw[e][DW_SET_LSB+SET_BITS-1:2];
-    assign entry_set[e]  = entry_dw[e][DW_SET_LSB +: SET_BITS];
+    assign entry_column[e] = entry_dw[e][1:0];
+    assign entry_bank[e]   = (WAYS*COLUMNS)'(1) << {entry_way[e], entry_column[e]};
+    assign entry_row[e]    = entry_dw[e][DW_SET_LSB+SET_BITS-1:2];
+    assign entry_set[e]    = entry_dw[e][DW_SET_LSB +: SET_BITS];
 
     for (genvar k = 0; k < 3; k++) begin : gen_slot
       assign slot[k][e] = valid[e] & (rank == 3'(k));
@@ -238,7 +240,7 @@ module lsu_l0
       slot_row[k]    = '0;
       slot_data[k]   = '0;
       for (int e = 0; e < L0_ENTRIES; e++) begin
-        slot_column[k] |= slot[k][e] ? COLUMNS'(1) << entry_dw[e][1:0] : '0;
+        slot_column[k] |= slot[k][e] ? COLUMNS'(1) << entry_column[e] : '0;
         slot_bank[k]   |= slot[k][e] ? entry_bank[e] : '0;
         slot_row[k]    |= slot[k][e] ? entry_row[e] : '0;
         slot_data[k]   |= slot[k][e] ? entry_data[e] : '0;

@@ -74,6 +74,7 @@ module lsu_unit
   unit_state_t             state;
   unit_state_t             state_next;
   unit_state_t             state_kept;
+  logic                    in_idle;
   logic                    in_operands;
   logic                    cancellable;
   logic                    cancelled;
@@ -119,6 +120,7 @@ module lsu_unit
 
   // ---- State decode ----------------------------------------------------
 
+  assign in_idle     = (state == UNIT_IDLE);
   assign in_operands = (state == UNIT_OPERANDS);
   assign in_address  = (state == UNIT_ADDRESS);
   assign in_probe    = (state == UNIT_PROBE);
@@ -171,16 +173,19 @@ module lsu_unit
   always_ff @(posedge operand_a_clk)
     operand_a <= in_address ? ea_sum : rp0_data;
 
-  // The immediate is loaded at acceptance, and an index go replaces it
+  // An idle unit loads the immediate in every cycle, so the one of the
+  // accepting cycle stays, and an index go replaces it. The late issue
+  // valid then reaches neither the gate enable nor the select, because the
+  // gate's clock arrives a tree level ahead of the registers behind it.
   lsu_clock_gate u_operand_b_gate (
     .clk       (clk),
-    .enable    (accept | capture[1] | in_address),
+    .enable    (in_idle | capture[1] | in_address),
     .scan_en   (scan_en),
     .gated_clk (operand_b_clk)
   );
 
   always_ff @(posedge operand_b_clk)
-    operand_b <= accept ? accept_immediate : (in_address ? '0 : rp1_data);
+    operand_b <= in_idle ? accept_immediate : (in_address ? '0 : rp1_data);
 
   // Store data
   lsu_clock_gate u_store_data_gate (
@@ -324,7 +329,7 @@ module lsu_unit
   // it in RETIRE while one of its requests is still on a pin.
   assign cancellable = (state != UNIT_IDLE) & (state != UNIT_FINISH) & (state != UNIT_RETIRE);
   assign cancelled   = cancel & cancellable;
-  assign state_next  = cancelled ? ((in_operands & presented_left) ? UNIT_RETIRE : UNIT_IDLE) : state_kept;
+  assign state_next  = unit_state_t'(cancelled ? ((in_operands & presented_left) ? UNIT_RETIRE : UNIT_IDLE) : state_kept);
 
   // The busy and fault pins have registers of their own, to meet the west
   // output budget, and the copies feed the ordering matrix and the error

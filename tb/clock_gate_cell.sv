@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// clock_gate_cell.sv  Simulation model of the ASAP7 clock gate
+// ----------------------------------------------------------------------
+
+// Yosys read_liberty drops the cell because its latch is a statetable, so
+// the scan simulation uses this model as well.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
