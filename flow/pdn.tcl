@@ -26,16 +26,19 @@ define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M7 takes the rails and the macro pins up to the mesh. A pair of 0.288 um
-# straps every 10.8 um leaves nine tenths of the M7 tracks to signals.
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+# M7 takes the rails and the macro pins up to the mesh. Most of the static
+# drop sits in the single-cut stacks from the rails, so a pair of 0.288 um
+# straps repeats every 5.4 um. At twice that pitch an estimate with point
+# feeds 50 um apart read about 3% over the east bank row, against 2% here.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
 
 # The mesh is sized for a 3% static drop over the bank rows (about
-# 5 W/mm2) with the supply fed at points 50 um apart. Straps are 2 um wide,
-# the M8 maximum, and a pair repeats every 6 um so that wide straps keep
-# their 1 um spacing.
+# 5 W/mm2) with the supply fed at points 50 um apart. M8 straps are 2 um,
+# its maximum width, and a pair repeats every 6 um so that wide straps keep
+# their 1 um spacing. M9 has no width limit and takes 4 um straps every
+# 10 um, which cut the estimated drop by a further fifth.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 1.5
 
 # Cut pitches of 78 nm on V6 and 114 nm on V8 keep pdngen's via arrays
 # within the deck's cut spacing, which OpenROAD does not check.
