@@ -22,9 +22,9 @@ include tb/tb.mk
 
 .PHONY: bench early compliance test-compliance test test-model
 
-# Bench, mutants and the lock, as in CI
+# Bench, coverage, mutants and the lock, as in CI
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed database
 early: $(FLOW_DIR)/4_place.odb

@@ -281,6 +281,7 @@ module haast_lsu_tb;
   bit          way_dirty    [128][4];
   int          way_reserved [128][4];
   longint      way_since    [128][4];
+  bit [30:0]   way_written  [128][4];
   line_state_t line_state   [longint];
   bit          touched_line [longint];
   int          miss_count   [longint];
@@ -892,6 +893,9 @@ module haast_lsu_tb;
                      evict_beat, evict_set, evict_way, evict_line_valid, evict_dirty, evict_next_beat,
                      evict_set_expect, evict_way_expect, evict_line_expect,
                      way_dirty[evict_set_expect][evict_way_expect]));
+    if (!evict_line_expect && evict_tag != way_written[evict_set_expect][evict_way_expect])
+      fail($sformatf("evict tag %h of an invalid way, expected the last tag written %h",
+                     evict_tag, way_written[evict_set_expect][evict_way_expect]));
     if (evict_line_expect) begin
       if (evict_tag != line[37:7])
         fail($sformatf("evict tag %h, expected %h", evict_tag, line[37:7]));
@@ -1175,9 +1179,10 @@ module haast_lsu_tb;
       if (!command.beat) begin
         way_state[command.set][command.way] = WAY_FILLING;
       end else begin
-        way_state[command.set][command.way] = WAY_VALID;
-        way_since[command.set][command.way] = cycle;
-        line_state[longint'(line)]          = LINE_PRESENT;
+        way_state[command.set][command.way]   = WAY_VALID;
+        way_since[command.set][command.way]   = cycle;
+        way_written[command.set][command.way] = command.tag;
+        line_state[longint'(line)]            = LINE_PRESENT;
       end
     end
   endfunction
@@ -1312,6 +1317,7 @@ module haast_lsu_tb;
         way_dirty[s][w]    = 0;
         way_reserved[s][w] = 0;
         way_since[s][w]    = 0;
+        way_written[s][w]  = 0;
       end
     line_state.delete();
     miss_pending.delete();
@@ -2016,7 +2022,61 @@ module haast_lsu_tb;
                   run_alone(readback);
                 end
               end
+
+    test_beside_miss();
     finish_test();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Hits beside a load that waits for its line
+  // ----------------------------------------------------------------------
+
+  localparam bit [30:0] TAG_BESIDE = 31'h0013_0000;
+  localparam int        SET_BESIDE = 48;
+
+  // A load that waits for a fill is no contention for loads in other units,
+  // so each of them must finish five cycles after its last go. CTRL steers
+  // the waiting load to each unit in turn.
+  task automatic test_beside_miss();
+    lsu_op     ops [$];
+    lsu_op     op;
+    lsu_op     waiting;
+    bit [30:0] tag;
+    int        size;
+
+    for (int u = 0; u < NUM_UNITS; u++) begin
+      wait_quiet(14);
+      tag       = TAG_BESIDE + 31'(u);
+      miss_hold = 1;
+      apb_write(12'h004, 32'(1 << u), 0);
+      waiting = make_op(0, rng.below(4), address_of(tag, SET_BESIDE + u, rng.below(8), 0));
+      issue_queue.push_back(waiting);
+      wait_accepted(waiting);
+      apb_write(12'h004, 32'(ALL_UNITS), 0);
+      while (miss_pending.size() == 0)
+        @(posedge clk);
+      repeat (4) @(posedge clk);
+
+      // hits in the other units
+      ops.delete();
+      for (int i = 0; i < 30; i++) begin
+        size = rng.below(4);
+        op   = make_op(0, size, address_of(TAG_LATENCY, rng.range(40, 47), rng.below(8), (rng.below(8) >> size) << size));
+        ops.push_back(op);
+      end
+      foreach (ops[i])
+        issue_queue.push_back(ops[i]);
+      wait_ops(ops);
+      foreach (ops[i])
+        if (ops[i].done_cycle != ops[i].last_go() + 5)
+          fail($sformatf("%s done %0d cycles after its last go beside a load waiting in unit %0d, expected 5",
+                         ops[i].describe(), ops[i].done_cycle - ops[i].last_go(), u));
+      if (waiting.unit != u || waiting.done)
+        fail($sformatf("%s was meant to wait in unit %0d for its line", waiting.describe(), u));
+
+      miss_hold = 0;
+      wait_op(waiting);
+    end
   endtask
 
   // ----------------------------------------------------------------------
@@ -2664,6 +2724,7 @@ module haast_lsu_tb;
     test_fill_guard();
     test_outstanding();
     test_dirty_bits();
+    test_reset_dirty();
     finish_test();
   endtask
 
@@ -2925,6 +2986,44 @@ module haast_lsu_tb;
         issue_queue.push_back(ops[i]);
       wait_ops(ops);
     end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Dirty bits and tags across a core reset
+  // ----------------------------------------------------------------------
+
+  // Every way holds a dirty line when the core reset comes. The tag clear
+  // must leave each way invalid and clean with a zero tag, which an EVICT
+  // of every way then shows on the evict port.
+  task automatic test_reset_dirty();
+    lsu_op ops [$];
+
+    wait_quiet(8);
+    for (int s = 0; s < 128; s++)
+      for (int w = 0; w < 4; w++)
+        if (way_state[s][w] == WAY_VALID && !way_dirty[s][w])
+          ops.push_back(narrow_store(address_of(way_tag[s][w], s, rng.below(8), 0)));
+    foreach (ops[i])
+      issue_queue.push_back(ops[i]);
+    wait_ops(ops);
+    wait_quiet(8);
+    for (int s = 0; s < 128; s++)
+      for (int w = 0; w < 4; w++)
+        if (way_state[s][w] != WAY_VALID || !way_dirty[s][w])
+          fail($sformatf("set %0d way %0d not valid and dirty before the core reset", s, w));
+
+    // reset and tag clear
+    rst_request = 0;
+    repeat (40) @(posedge clk);
+    rst_request = 1;
+    while (!clear_done)
+      @(posedge clk);
+    wait_quiet(14);
+
+    for (int s = 0; s < 128; s++)
+      for (int w = 0; w < 4; w++)
+        enqueue_command(1, 7'(s), 2'(w), 0, 0);
+    wait_quiet(8);
   endtask
 
   // ----------------------------------------------------------------------
@@ -3822,6 +3921,7 @@ module haast_lsu_tb;
         way_dirty[s][w]    = 0;
         way_reserved[s][w] = 0;
         way_since[s][w]    = 0;
+        way_written[s][w]  = 0;
       end
     $display("BENCH %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
 
