@@ -509,21 +509,26 @@ gates' test enable and to force the SRAM chip enables low.
 Clock gates are ``lsu_clock_gate`` instances with ``scan_en`` on the SE pin.
 They gate the wide registers that load only on an enable, which are listed
 below. The flip-flops behind a gate are plain D flip-flops with no enable
-multiplexer.
+multiplexer. The tree clocks a gate 90 to 160 ps ahead of the registers
+behind it, so an enable must settle that much earlier than a register's
+data. For this reason the immediate and the fill beat load in every cycle
+in which their registers are free, rather than on ``iss_valid`` and
+``fill_valid``, which arrive late from the pins.
 
 =============================  ======================  ==================================
 Registers                      Gate                    Enable
 =============================  ======================  ==================================
 Base register of each unit     ``u_operand_a_gate``    ``rp0_go`` for the unit, or unit
                                                        in cycle 1 (it then takes the EA)
-Index or immediate             ``u_operand_b_gate``    Acceptance, ``rp1_go``, or unit in
+Index or immediate             ``u_operand_b_gate``    Unit idle (it then takes the
+                                                       immediate), ``rp1_go``, or unit in
                                                        cycle 1 (it then takes zero)
 Store data                     ``u_store_data_gate``   ``rp2_go`` for the unit
 Second doubleword, split,      ``u_address_gate``      Unit in cycle 1
 columns and pipes
 L0 entry address, way, data    ``u_entry_gate``        Merge into the entry, not cancelled
 Outstanding-line address       ``u_line_gate``         Entry allocated
-Fill beat data                 ``u_fill_data_gate``    Fill command accepted
+Fill beat data                 ``u_fill_data_gate``    ``fill_ready`` high
 Evict beat data                ``u_evict_data_gate``   Evict beat captured, or reset
 Write port 0 payload           ``u_wp0_gate``          Load write, not cancelled, or reset
 Write port 1 payload           ``u_wp1_gate``          Update write, not cancelled, or

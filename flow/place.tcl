@@ -36,6 +36,12 @@ if {[regexp -nocase {not found|There (is|are) [0-9]+} $constraint_log problem]} 
   error "constraints: $problem"
 }
 
+# With ideal clocks a clock gate's enable is timed as if the gate were
+# clocked with its registers. The built tree clocks each gate ahead of the
+# buffers behind it, 90 to 160 ps early in the first tree, so placement and
+# repair see the gates that much earlier.
+set_clock_latency -120 [get_pins *.u_icg/CLK]
+
 if {$::env(PLACE_STEP) eq "global"} {
 
   # ----------------------------------------------------------------------

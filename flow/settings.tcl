@@ -35,7 +35,7 @@ suppress_message STA 1212
 # M1 carries only cell pins, so routing starts on M2. M8 and M9 hold the
 # supply mesh alone.
 set signal_layers {M2 M7}
-set clock_layers  {M4 M7}
+set clock_layers  {M5 M7}
 
 # ----------------------------------------------------------------------
 # Corners
