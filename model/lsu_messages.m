@@ -31,8 +31,11 @@ type
 
   -- READY requests a grant, GRANTED has its tag read ahead, PROBED is a
   -- store that hit and waits to merge, MISSED has its miss outcome ahead
-  -- and WAITING waits for the tag write of its line.
-  stage_t  : enum { FREE, READY, GRANTED, PROBED, MISSED, WAITING };
+  -- and WAITING waits for the tag write of its line. A unit cancelled in
+  -- GRANTED or MISSED is free, but its probe goes on in CANCELLED_PROBE or
+  -- CANCELLED_MISS, and the slot takes no operation until the probe ends.
+  stage_t  : enum { FREE, READY, GRANTED, PROBED, MISSED, WAITING,
+                    CANCELLED_PROBE, CANCELLED_MISS };
 
   unit_r : record
     stage  : stage_t;
@@ -99,6 +102,7 @@ var
   units       : array [unit_t] of unit_r;
   tags        : array [way_t] of tag_r;
   dirty       : array [way_t] of boolean;
+  dirty_mark  : array [way_t] of boolean;
   banks       : array [way_t] of lines_t;
   l0          : array [entry_t] of entry_r;
   outstanding : array [line_t] of outstanding_t;
@@ -114,7 +118,13 @@ var
 
 function busy(u : unit_t) : boolean;
 begin
-  return units[u].stage != FREE;
+  return units[u].stage != FREE
+       & units[u].stage != CANCELLED_PROBE & units[u].stage != CANCELLED_MISS;
+end;
+
+function missed(u : unit_t) : boolean;
+begin
+  return units[u].stage = MISSED | units[u].stage = CANCELLED_MISS;
 end;
 
 -- granted store between its probe and its merge
@@ -167,8 +177,7 @@ end;
 function targeted(e : entry_t) : boolean;
 begin
   return exists u : unit_t do
-    store_in_flight(u)
-    & units[u].line = l0[e].line & units[u].dword = l0[e].dword
+    store_in_flight(u) & !isundefined(units[u].entry) & units[u].entry = e
   endexists;
 end;
 
@@ -206,6 +215,21 @@ begin
   endfor;
 end;
 
+-- The unit frees, and only the line of its probe is kept.
+procedure cancel_probe(u : unit_t);
+var probe : unit_r;
+begin
+  probe := units[u];
+  free_unit(u);
+  units[u].line := probe.line;
+  if probe.stage = MISSED then
+    units[u].stage := CANCELLED_MISS;
+    units[u].replay := probe.replay;
+  else
+    units[u].stage := CANCELLED_PROBE;
+  endif;
+end;
+
 -- program order, checked with the true addresses at completion
 procedure check_order(u : unit_t);
 begin
@@ -237,6 +261,7 @@ begin
   for w : way_t do
     tags[w].valid := false;
     dirty[w] := false;
+    dirty_mark[w] := false;
     fill_open[w] := false;
   endfor;
 
@@ -286,12 +311,18 @@ ruleset u : unit_t; store : boolean; l : line_t; d : dword_t do
   end;
 endruleset;
 
+-- A probe already granted is still made after a cancel, and a miss on it
+-- still sends its request.
 ruleset u : unit_t do
   rule "cancel"
     busy(u)
   ==>
   begin
-    free_unit(u);
+    if units[u].stage = GRANTED | units[u].stage = MISSED then
+      cancel_probe(u);
+    else
+      free_unit(u);
+    endif;
   end;
 endruleset;
 
@@ -307,11 +338,20 @@ ruleset u : unit_t do
     & !held.valid & free_entries() - reserved_entries() >= 1
   ==>
   begin
-    units[u].stage := GRANTED;
+    alias unit : units[u] do
+    unit.stage := GRANTED;
+
+    -- L0 match at the grant
+    for e : entry_t do
+      if l0[e].valid & l0[e].line = unit.line & l0[e].dword = unit.dword then
+        unit.entry := e;
+      endif;
+    endfor;
+    endalias;
   end;
 
   rule "tag read"
-    units[u].stage = GRANTED
+    units[u].stage = GRANTED | units[u].stage = CANCELLED_PROBE
     | units[u].stage = READY & !units[u].store & !blocked(u)
   ==>
   var fresh : boolean;
@@ -320,26 +360,34 @@ ruleset u : unit_t do
 
     -- miss
     if !hit(unit.line) then
-      unit.stage := MISSED;
+      unit.stage := (unit.stage = CANCELLED_PROBE) ? CANCELLED_MISS : MISSED;
       unit.replay := false;
+      undefine unit.entry;
+    elsif unit.stage = CANCELLED_PROBE then
+      free_unit(u);
     else
 
-      -- hit way, L0 match
+      -- hit way, L0 match of a load
       for w : way_t do
         if tags[w].valid & tags[w].line = unit.line then
           unit.way := w;
           fresh := banks[w][unit.dword];
         endif;
       endfor;
-      for e : entry_t do
-        if l0[e].valid & l0[e].line = unit.line & l0[e].dword = unit.dword then
-          assert l0[e].way = unit.way "L0 entry names another way than the tags";
-          fresh := l0[e].fresh;
-          if unit.store then
+      if !unit.store then
+        for e : entry_t do
+          if l0[e].valid & l0[e].line = unit.line & l0[e].dword = unit.dword then
             unit.entry := e;
           endif;
-        endif;
-      endfor;
+        endfor;
+      endif;
+      if !isundefined(unit.entry) then
+        assert l0[unit.entry].valid
+             & l0[unit.entry].line = unit.line & l0[unit.entry].dword = unit.dword
+          "matched L0 entry drained before its read";
+        assert l0[unit.entry].way = unit.way "L0 entry names another way than the tags";
+        fresh := l0[unit.entry].fresh;
+      endif;
 
       -- store waits for its merge, load is done
       if unit.store then
@@ -354,19 +402,19 @@ ruleset u : unit_t do
   end;
 
   rule "miss outcome"
-    units[u].stage = MISSED
+    missed(u)
   ==>
   begin
     alias unit : units[u] do
-    if unit.replay then
-      unit.stage := READY;
-    else
-      unit.stage := WAITING;
-      if outstanding[unit.line] = NOT_MISSING then
-        outstanding[unit.line] := QUEUED;
-      endif;
+    if !unit.replay & outstanding[unit.line] = NOT_MISSING then
+      outstanding[unit.line] := QUEUED;
     endif;
-    undefine unit.replay;
+    if unit.stage = CANCELLED_MISS then
+      free_unit(u);
+    else
+      unit.stage := unit.replay ? READY : WAITING;
+      undefine unit.replay;
+    endif;
     endalias;
   end;
 
@@ -410,7 +458,7 @@ ruleset u : unit_t do
       l0[unit.entry].fresh := true;
     endif;
 
-    dirty[unit.way] := true;
+    dirty_mark[unit.way] := true;
     endalias;
     free_unit(u);
   end;
@@ -420,9 +468,12 @@ endruleset;
 -- L0 drain
 -- ----------------------------------------------------------------------
 
+-- The dirty bit is set one cycle after the merge. An entry drains one
+-- cycle after its merge at the earliest, so the bit of its way is set
+-- before it leaves.
 ruleset e : entry_t do
   rule "drain"
-    l0[e].valid & !targeted(e)
+    l0[e].valid & !targeted(e) & !dirty_mark[l0[e].way]
   ==>
   begin
     assert tags[l0[e].way].valid & tags[l0[e].way].line = l0[e].line
@@ -430,6 +481,16 @@ ruleset e : entry_t do
     banks[l0[e].way][l0[e].dword] := l0[e].fresh;
     undefine l0[e];
     l0[e].valid := false;
+  end;
+endruleset;
+
+ruleset w : way_t do
+  rule "dirty bit set"
+    dirty_mark[w]
+  ==>
+  begin
+    dirty[w] := true;
+    dirty_mark[w] := false;
   end;
 endruleset;
 
@@ -491,7 +552,7 @@ begin
     if units[u].stage = WAITING & units[u].line = held.line then
       units[u].stage := READY;
     endif;
-    if units[u].stage = MISSED & units[u].line = held.line then
+    if missed(u) & units[u].line = held.line then
       units[u].replay := true;
     endif;
   endfor;
@@ -634,7 +695,8 @@ invariant "one L0 entry per doubleword"
 invariant "L0 entry lies in a valid dirty way of its line"
   forall e : entry_t do
     !l0[e].valid
-    | tags[l0[e].way].valid & tags[l0[e].way].line = l0[e].line & dirty[l0[e].way]
+    | tags[l0[e].way].valid & tags[l0[e].way].line = l0[e].line
+      & (dirty[l0[e].way] | dirty_mark[l0[e].way])
   endforall;
 
 invariant "committed stores visible"
@@ -643,7 +705,7 @@ invariant "committed stores visible"
   endforall endforall;
 
 liveness "quiescent"
-  (forall u : unit_t do !busy(u) endforall)
+  (forall u : unit_t do units[u].stage = FREE endforall)
   & (forall e : entry_t do !l0[e].valid endforall)
   & (forall l : line_t do outstanding[l] = NOT_MISSING endforall)
   & !held.valid & handler.phase = IDLE;

@@ -7,10 +7,9 @@
 -- ----------------------------------------------------------------------
 
 const
-  NUM_UNITS       : 2;
-  L0_ENTRIES      : 2;
-  L0_LOOKUP_CYCLE : 3;
-  DRAIN_CYCLES    : 64;
+  NUM_UNITS    : 2;
+  L0_ENTRIES   : 2;
+  DRAIN_CYCLES : 64;
 
 -- ----------------------------------------------------------------------
 -- Types
@@ -86,6 +85,12 @@ type
     data    : bytes_t;
   end;
 
+  -- probe whose unit was cancelled in its grant cycle
+  probe_r : record
+    valid   : boolean;
+    missing : array [line_t] of boolean;
+  end;
+
   handler_r : record
     filling   : boolean;
     line      : line_t;
@@ -100,15 +105,17 @@ type
 -- ----------------------------------------------------------------------
 
 var
-  units       : array [unit_t] of unit_r;
-  l0          : array [entry_t] of entry_r;
-  tag_valid   : array [line_t] of boolean;
-  dirty       : array [line_t] of boolean;
-  banks       : dwords_t;
-  memory      : dwords_t;
-  outstanding : array [line_t] of outstanding_t;
-  held        : held_r;
-  handler     : handler_r;
+  units           : array [unit_t] of unit_r;
+  l0              : array [entry_t] of entry_r;
+  tag_valid       : array [line_t] of boolean;
+  dirty           : array [line_t] of boolean;
+  dirty_mark      : array [line_t] of boolean;
+  banks           : dwords_t;
+  memory          : dwords_t;
+  outstanding     : array [line_t] of outstanding_t;
+  cancelled_probe : probe_r;
+  held            : held_r;
+  handler         : handler_r;
 
 -- ----------------------------------------------------------------------
 -- Address map
@@ -209,6 +216,14 @@ begin
   return (units[u].stage = C3 | units[u].stage = C4) & units[u].store;
 end;
 
+function matched(u : unit_t; e : entry_t) : boolean;
+begin
+  return exists d : dword_t do
+    covers(units[u].address, d) & !isundefined(units[u].entry[d])
+    & units[u].entry[d] = e
+  endexists;
+end;
+
 function rank(u : unit_t) : 0..NUM_UNITS;
 var count : 0..NUM_UNITS;
 begin
@@ -263,7 +278,7 @@ begin
   return (forall u : unit_t do !busy(u) endforall)
        & (forall e : entry_t do !l0[e].valid endforall)
        & (forall l : line_t do outstanding[l] = NOT_MISSING endforall)
-       & !held.valid & !handler.filling;
+       & !cancelled_probe.valid & !held.valid & !handler.filling;
 end;
 
 -- ----------------------------------------------------------------------
@@ -327,12 +342,21 @@ begin
     if covers(units[u].address, d) then
       for e : entry_t do
         if l0[e].valid & l0[e].dword = d then
-          units[u].data[d] := l0[e].data;
-          if units[u].store then
-            units[u].entry[d] := e;
-          endif;
+          units[u].entry[d] := e;
         endif;
       endfor;
+    endif;
+  endfor;
+end;
+
+-- The matched entry replaces the bank data in cycle 3.
+procedure l0_read(u : unit_t);
+begin
+  for d : dword_t do
+    if covers(units[u].address, d) & !isundefined(units[u].entry[d]) then
+      assert l0[units[u].entry[d]].valid & l0[units[u].entry[d]].dword = d
+        "matched L0 entry drained before its read";
+      units[u].data[d] := l0[units[u].entry[d]].data;
     endif;
   endfor;
 end;
@@ -375,7 +399,7 @@ begin
         l0[units[u].entry[d]].data := value;
       endif;
 
-      dirty[line_of(d)] := true;
+      dirty_mark[line_of(d)] := true;
     endif;
   endfor;
 end;
@@ -413,6 +437,7 @@ var send_any    : boolean;
 var taken       : boolean;
 var beat        : beat_t;
 var cancelled   : array [unit_t] of boolean;
+var landing     : array [line_t] of boolean;
 begin
 
   -- registers at the start of the cycle
@@ -424,6 +449,12 @@ begin
     cancelled[u] := cancel_any & cancel = u;
   endfor;
   held_before := held.valid;
+
+  -- dirty bits of the merges of the last cycle
+  for l : line_t do
+    landing[l] := dirty_mark[l];
+    dirty_mark[l] := false;
+  endfor;
 
   -- holding register state
   tags_busy := held.valid & (held.phase = TAG_READ | held.phase = TAG_WRITE);
@@ -499,14 +530,12 @@ begin
     endfor;
   endfor;
 
-  -- drain, oldest entry whose bank is free and that no granted store targets
+  -- drain, oldest entry whose bank is free and that no store in cycle 3 or 4
+  -- has matched
   drain_any := false;
   for e : entry_t do
     eligible := l0[e].valid & !banks_busy & !column_read[column_of(l0[e].dword)]
-              & !exists u : unit_t do
-                   (store_after_grant(u) | granted[u] & units[u].store)
-                   & covers(units[u].address, l0[e].dword)
-                 endexists;
+              & !exists u : unit_t do store_after_grant(u) & matched(u, e) endexists;
     if eligible & (!drain_any | l0[drain].older[e]) then
       drain := e;
       drain_any := true;
@@ -534,18 +563,47 @@ begin
           endif;
         endif;
       endfor;
-      if L0_LOOKUP_CYCLE = 2 then
-        l0_lookup(u);
-      endif;
+      l0_lookup(u);
       endalias;
     endif;
   endfor;
 
+  -- An entry that drains at this edge leaves the match, and the store that
+  -- matched it takes a new entry.
+  if drain_any then
+    for u : unit_t do
+      if granted[u] then
+        for d : dword_t do
+          if !isundefined(units[u].entry[d]) then
+            if units[u].entry[d] = drain then
+              undefine units[u].entry[d];
+            endif;
+          endif;
+        endfor;
+      endif;
+    endfor;
+  endif;
+
+  -- missing lines of a probe whose unit was cancelled at its grant
+  if cancelled_probe.valid then
+    if !(tag_write & cancelled_probe.missing[held.line]) then
+      for l : line_t do
+        if cancelled_probe.missing[l] & outstanding[l] = NOT_MISSING then
+          outstanding[l] := QUEUED;
+        endif;
+      endfor;
+    endif;
+    undefine cancelled_probe;
+    cancelled_probe.valid := false;
+  endif;
+
   -- cycle 3 outcome
   -- A miss replays while the tag write of its line is under way. Otherwise
   -- every missing line is requested and the unit waits for the first one.
+  -- The miss path ignores a cancel in this cycle, so the request still goes
+  -- out, and only the hit path is dropped.
   for u : unit_t do
-    if units[u].stage = C3 & !cancelled[u] then
+    if units[u].stage = C3 then
       alias unit : units[u] do
       missing := exists d : dword_t do
                    covers(unit.address, d) & !unit.tag_hit[d]
@@ -575,10 +633,8 @@ begin
         undefine unit.tag_hit;
         undefine unit.data;
         undefine unit.entry;
-      else
-        if L0_LOOKUP_CYCLE = 3 then
-          l0_lookup(u);
-        endif;
+      elsif !cancelled[u] then
+        l0_read(u);
 
         -- load data registered
         if !unit.store then
@@ -591,6 +647,7 @@ begin
             endfor;
           endfor;
           undefine unit.data;
+          undefine unit.entry;
         endif;
         undefine unit.tag_hit;
         next_stage[u] := C4;
@@ -683,6 +740,13 @@ begin
     endswitch;
   endif;
 
+  -- dirty bits of the last cycle's merges, which win over a clear
+  for l : line_t do
+    if landing[l] then
+      dirty[l] := true;
+    endif;
+  endfor;
+
   -- miss request taken by the handler
   if send_any then
     assert !handler.requested[send] "second miss request for an outstanding line";
@@ -719,6 +783,7 @@ begin
     case WAITING:
       if released[u] then
         next_stage[u] := C2;
+        undefine unit.line;
       endif;
     else
     endswitch;
@@ -727,9 +792,23 @@ begin
 
   -- write the stages
   -- A cancelled unit keeps its request and stays pending until this edge.
+  -- A probe granted in the cancel cycle is still made, and its misses are
+  -- kept for the next cycle.
   for u : unit_t do
     if cancelled[u] then
       next_stage[u] := FREE;
+      if granted[u]
+         & exists d : dword_t do
+             covers(units[u].address, d) & !units[u].tag_hit[d]
+           endexists then
+        cancelled_probe.valid := true;
+        for l : line_t do
+          cancelled_probe.missing[l] :=
+            exists d : dword_t do
+              covers(units[u].address, d) & line_of(d) = l & !units[u].tag_hit[d]
+            endexists;
+        endfor;
+      endif;
     endif;
     if next_stage[u] = FREE & busy(u) then
       free_unit(u);
@@ -827,7 +906,7 @@ end;
 
 function issue_legal(operation : operation_t) : boolean;
 begin
-  return operation = NO_OPERATION | exists u : unit_t do !busy(u) endexists;
+  return operation = NO_OPERATION | exists u : unit_t do units[u].stage = FREE endexists;
 end;
 
 -- answers misses at once, never evicts
@@ -864,6 +943,7 @@ begin
   for l : line_t do
     tag_valid[l] := true;
     dirty[l] := false;
+    dirty_mark[l] := false;
     outstanding[l] := NOT_MISSING;
   endfor;
   for d : dword_t do
@@ -872,6 +952,9 @@ begin
       memory[d][b] := true;
     endfor;
   endfor;
+
+  undefine cancelled_probe;
+  cancelled_probe.valid := false;
 
   undefine held;
   held.valid := false;
@@ -889,7 +972,7 @@ end;
 
 ruleset operation : operation_t; offer : offer_t do
   rule "cycle"
-    issue_legal(operation) & offer_legal(offer)
+    offer_legal(offer) & issue_legal(operation)
   ==>
   var nobody : unit_t;
   begin
@@ -899,7 +982,7 @@ ruleset operation : operation_t; offer : offer_t do
 
   ruleset stall : unit_t do
     rule "cycle with operand stall"
-      units[stall].stage = C0 & issue_legal(operation) & offer_legal(offer)
+      units[stall].stage = C0 & offer_legal(offer) & issue_legal(operation)
     ==>
     var nobody : unit_t;
     begin
@@ -910,7 +993,7 @@ ruleset operation : operation_t; offer : offer_t do
 
   ruleset cancel : unit_t do
     rule "cycle with cancel"
-      busy(cancel) & issue_legal(operation) & offer_legal(offer)
+      busy(cancel) & offer_legal(offer) & issue_legal(operation)
     ==>
     var nobody : unit_t;
     begin
@@ -934,9 +1017,11 @@ var saved_units       : array [unit_t] of unit_r;
 var saved_l0          : array [entry_t] of entry_r;
 var saved_tag_valid   : array [line_t] of boolean;
 var saved_dirty       : array [line_t] of boolean;
+var saved_dirty_mark  : array [line_t] of boolean;
 var saved_banks       : dwords_t;
 var saved_memory      : dwords_t;
 var saved_outstanding : array [line_t] of outstanding_t;
+var saved_cancelled   : probe_r;
 var saved_held        : held_r;
 var saved_handler     : handler_r;
 var nobody            : unit_t;
@@ -946,9 +1031,11 @@ begin
   saved_l0 := l0;
   saved_tag_valid := tag_valid;
   saved_dirty := dirty;
+  saved_dirty_mark := dirty_mark;
   saved_banks := banks;
   saved_memory := memory;
   saved_outstanding := outstanding;
+  saved_cancelled := cancelled_probe;
   saved_held := held;
   saved_handler := handler;
 
@@ -964,9 +1051,11 @@ begin
   l0 := saved_l0;
   tag_valid := saved_tag_valid;
   dirty := saved_dirty;
+  dirty_mark := saved_dirty_mark;
   banks := saved_banks;
   memory := saved_memory;
   outstanding := saved_outstanding;
+  cancelled_probe := saved_cancelled;
   held := saved_held;
   handler := saved_handler;
 end;
@@ -981,7 +1070,10 @@ invariant "one L0 entry per doubleword"
     e1 = e2 | !(l0[e1].valid & l0[e2].valid & l0[e1].dword = l0[e2].dword)
   endforall endforall;
 
+-- The dirty bit of a merge is set one cycle after its entry is written.
 invariant "L0 entry lies in a valid dirty line"
   forall e : entry_t do
-    !l0[e].valid | tag_valid[line_of(l0[e].dword)] & dirty[line_of(l0[e].dword)]
+    !l0[e].valid
+    | tag_valid[line_of(l0[e].dword)]
+      & (dirty[line_of(l0[e].dword)] | dirty_mark[line_of(l0[e].dword)])
   endforall;

@@ -8,6 +8,10 @@ MODEL_SECONDS  ?= 300
 MODEL_NAMES    := lsu_messages lsu_pipeline
 MODEL_CASES    := $(basename $(notdir $(wildcard tests/cases/lsu_*-*.patch)))
 
+# Unpacked search data costs memory that these models can spare and
+# shortens the run.
+RUMUR_FLAGS    := --quiet --threads $(MODEL_THREADS) --pack-state off
+
 .PHONY: model model-cases $(MODEL_NAMES:%=model-%) $(MODEL_CASES:%=model-case-%)
 
 # ----------------------------------------------------------------------
@@ -19,7 +23,7 @@ model: $(MODEL_NAMES:%=model-%)
 $(MODEL_DIR)/%.c: model/%.m
 	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
-	rumur --quiet --threads $(MODEL_THREADS) --output $@ $<
+	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_NAMES:%=$(MODEL_DIR)/%): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	gcc -O2 -mcx16 -o $@ $< -lpthread
@@ -50,7 +54,7 @@ model-cases: $(MODEL_CASES:%=model-case-%)
 $(MODEL_CASES:%=model-case-%): model-case-%: tests/cases/%.patch
 	@mkdir -p $(MODEL_DIR)/cases
 	patch --quiet --output=- model/$(firstword $(subst -, ,$*)).m $< > $(MODEL_DIR)/cases/$*.m
-	rumur --quiet --threads $(MODEL_THREADS) --output $(MODEL_DIR)/cases/$*.c $(MODEL_DIR)/cases/$*.m
+	rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/cases/$*.c $(MODEL_DIR)/cases/$*.m
 	gcc -O2 -mcx16 -o $(MODEL_DIR)/cases/$* $(MODEL_DIR)/cases/$*.c -lpthread
 	@timeout $(MODEL_SECONDS) $(MODEL_DIR)/cases/$* > $(MODEL_DIR)/cases/$*.log 2>&1; \
 	status=$$?; \
