@@ -757,26 +757,26 @@ sustained workload and adds to the macro power.
 The fill, evict and miss messages are checked with the Murphi model
 ``model/lsu_messages.m``, and the pipeline of cycles 1 to 4 with
 ``model/lsu_pipeline.m``. ``make model`` translates each with rumur (Debian
-package), compiles the C with ``-O2 -mcx16`` and runs it on four threads. It
-fails on an error, on a log without rumur's summary and on a run longer than
-300 s. It runs outside CI. Both models pass with the rules of this
-specification. Their results are given below, with run times that vary with
-the load of the machine.
+package), compiles the C with ``-O2 -mcx16`` and runs it on four threads
+unless ``MODEL_THREADS`` is set. It fails on an error, on a log without
+rumur's summary and on a run longer than 300 s. It runs outside CI. Both
+models pass with the rules of this specification. Their results on two
+threads are given below. The run times vary with the load of the machine,
+whose load average was between 6 and 12 during these runs.
 
 +----------------------+------------------------------------+-----------+-------------+--------------+--------------+
 | Model                | Size                               | States    | Rules fired | Time         | Result       |
 +======================+====================================+===========+=============+==============+==============+
-| ``lsu_messages.m``   | 2 units, 1 set, 2 ways, 2 lines of | 248,225   | 1,355,130   | 8 to 10 s    | No error,    |
+| ``lsu_messages.m``   | 2 units, 1 set, 2 ways, 2 lines of | 574,408   | 3,153,740   | 29 to 34 s   | No error,    |
 |                      | 2 doublewords, 2 L0 entries        |           |             |              | liveness     |
 |                      |                                    |           |             |              | holds        |
 +----------------------+------------------------------------+-----------+-------------+--------------+--------------+
-| ``lsu_pipeline.m``   | 2 units, 3 doublewords of 2 bytes  | 1,083,244 | 7,609,376   | 117 to 121 s | No error     |
-|                      | in 2 lines of 2 sets, 2 L0         |           |             |              |              |
-|                      | entries, L0 lookup in cycle 3      |           |             |              |              |
+| ``lsu_pipeline.m``   | 2 units, 3 doublewords of 2 bytes  | 1,136,725 | 9,295,223   | 242 to 266 s | No error     |
+|                      | in 2 lines of 2 sets, 2 L0 entries |           |             |              |              |
 +----------------------+------------------------------------+-----------+-------------+--------------+--------------+
-| ``lsu_pipeline.m``,  | As above, L0 lookup in cycle 2     | 1,083,244 | 7,609,376   | 104 s        | No error     |
-| lookup in cycle 2    | (not part of ``make model``)       |           |             |              |              |
-+----------------------+------------------------------------+-----------+-------------+--------------+--------------+
+
+On two threads the pipeline model comes within 34 s of the 300 s limit of
+``make model``.
 
 Both models were cut to two units to stay within five minutes. With three
 units the message model reached about 5.7 million states in 114 s, and its
@@ -793,13 +793,14 @@ selects data but never computes on it.
 ------------------
 
 The message model takes one atomic step for each event. The events are
-issue, cancel of any busy unit, store grant, tag read, miss outcome, merge,
-drain of any entry that no store targets, miss request, the steps of the
-holding register (FILL beat 0 and beat 1 tag writes, EVICT guard, evict beats
-with valid/ready, invalidation) and the miss handler. The handler takes
-requests, evicts a way of its choice and sends FILL beats 0 and 1 into it,
-and may also evict any way while idle. A message that a state does not
-expect fails an assertion. The properties are listed below.
+issue, cancel of any busy unit, store grant, tag read and miss outcome (also
+for the probe of a cancelled unit), merge, dirty bit set, drain of any entry
+that no store targets, miss request, the steps of the holding register (FILL
+beat 0 and beat 1 tag writes, EVICT guard, evict beats with valid/ready,
+invalidation) and the miss handler. The handler takes requests, evicts a way
+of its choice and sends FILL beats 0 and 1 into it, and may also evict any
+way while idle. A message that a state does not expect fails an assertion.
+The properties are listed below.
 
 +------------+------------------------------------------------------------------------+
 | Property   | Check                                                                  |
@@ -830,13 +831,20 @@ expect fails an assertion. The properties are listed below.
 |            | on.                                                                    |
 +------------+------------------------------------------------------------------------+
 
-The message model leaves out the points below.
+The message model leaves out or simplifies the points below.
 
 - It has one set, so the per-set guards act on every store.
 - It has two ways and two lines, and only whole-doubleword stores, so it has
   no byte merge and no split access.
 - Tag updates, probes and handshakes are atomic steps, so it has no timing.
   The fill and miss port handshakes are folded into the handler's steps.
+  The late dirty bit is a step of its own, which must come before any entry
+  of its way drains, because in the RTL an entry drains one cycle after its
+  merge at the earliest.
+- A unit cancelled after its grant is free at once, but its probe still
+  reads the tags and requests its line on a miss. The unit takes no new
+  operation until the probe ends, which in the RTL the time from issue to
+  cycle 2 also ensures.
 - The outstanding-line table never fills.
 - The handler evicts a way before it fills it, and fills only lines that
   were requested.
@@ -856,7 +864,11 @@ matrix with its same-cycle compare, the arbiter with its holds and the L0
 reservation, tag-only probes of whole-doubleword stores, the fill guard and
 store hold, the probe outcome with the outstanding-line table and replay, L0
 forwarding, merge and drain, dirty bits, FILL and EVICT timing, cancel and
-address errors. The properties are listed below.
+address errors. The L0 lookup is made in cycle 2, and an entry that drains
+at the edge of the match is dropped from it. A merge sets its dirty bit one
+cycle later. The probe of a unit cancelled in cycle 2 or 3 is still made,
+and its misses still enter the outstanding-line table. The properties are
+listed below.
 
 +------------+------------------------------------------------------------------------+
 | Property   | Check                                                                  |
@@ -897,6 +909,8 @@ The pipeline model leaves out the points below.
   one unit, and a stall and a cancel never fall in one cycle.
 - Evict beats are taken at once, the miss port is always ready and the
   outstanding-line table never fills.
+- Of a probe whose unit is cancelled in its grant cycle, only the lines that
+  it missed are kept for its outcome in the next cycle.
 - It has no reset, tag clear or APB.
 
 16.4 Counterexamples
@@ -940,11 +954,11 @@ cases are listed below with the testbench run that covers each.
 |      | (R4)                     |                            | matches the entry while the drain is free.     |                |
 |      |                          |                            | Both bytes reach memory.                       |                |
 +------+--------------------------+----------------------------+------------------------------------------------+----------------+
-| 6    | Drain exclusion of       | "matched L0 entry drained  | Two whole-doubleword stores to F three cycles  | ``order``      |
-|      | entries matched by       | before the merge"          | apart. The second reads no column, so the      |                |
-|      | stores granted in cycle  |                            | drain could take the entry in its grant cycle. |                |
-|      | 2, with the lookup in    |                            | The RTL then drops the match, and the store    |                |
-|      | cycle 2                  |                            | takes a new entry.                             |                |
+| 6    | Drop from the match of   | "matched L0 entry drained  | Two whole-doubleword stores to F three cycles  | ``order``      |
+|      | an entry that drains at  | before its read" (pipeline | apart. The second reads no column, so the      |                |
+|      | the edge of the lookup   | model)                     | drain could take the entry in its grant cycle. |                |
+|      |                          |                            | The RTL then drops the match, and the store    |                |
+|      |                          |                            | takes a new entry.                             |                |
 +------+--------------------------+----------------------------+------------------------------------------------+----------------+
 | 7    | Drain skips the columns  | "load misses an older      | A byte store to D, then a load of D three      | ``order``      |
 |      | that probes read         | committed store" (pipeline | cycles later, with L0 otherwise empty. The     |                |
@@ -1001,6 +1015,18 @@ cases are listed below with the testbench run that covers each.
 |      |                          |                            | is taken. This is a duty of the miss handler,  |                |
 |      |                          |                            | which the testbench's handler keeps.           |                |
 +------+--------------------------+----------------------------+------------------------------------------------+----------------+
+| 17   | Dirty bit set before the | "clean line differs from   | A whole-doubleword store to D hits, and an     | ``fill_evict`` |
+|      | merged entry can drain   | memory" (message model)    | EVICT of X's way is accepted in the store's    |                |
+|      |                          |                            | cycle 3 or, in a second pass, in its cycle 4.  |                |
+|      |                          |                            | The store reads no column, so its entry can    |                |
+|      |                          |                            | drain in the cycle after the merge. Evict beat |                |
+|      |                          |                            | 1 carries the store, with ``evict_dirty``      |                |
+|      |                          |                            | high.                                          |                |
++------+--------------------------+----------------------------+------------------------------------------------+----------------+
+| 18   | Replay of a probe whose  | "miss request for a line   | Case 1 with the second load cancelled in its   | ``cancel``     |
+|      | unit is cancelled        | that is valid" (message    | cycle 3. Exactly one miss request is made for  |                |
+|      |                          | model)                     | X.                                             |                |
++------+--------------------------+----------------------------+------------------------------------------------+----------------+
 
 The changes below made neither model fail:
 
@@ -1010,26 +1036,32 @@ The changes below made neither model fail:
 - leaving "whatever they match" out of the L0 reservation, so second review
   case S2 was not reproduced at this size,
 - waiting on a tag update in progress instead of replaying (section 16.5),
-- a tag macro with a second port when the replay is kept.
+- a tag macro with a second port when the replay is kept,
+- sending no miss request from a probe whose unit is cancelled in cycle 2
+  or 3, which both models also passed before they carried the cancelled
+  probe.
 
-``make model-cases`` keeps eight of the removals under ``tests/cases/`` as
+``make model-cases`` keeps eleven of the removals under ``tests/cases/`` as
 patches to a model, each with its expected failure on its first line. It
 fails unless every patched model fails with that message. The kept cases are
 listed below.
 
-============================================  ====  ====================================================
-Patch                                         Case  Expected failure
-============================================  ====  ====================================================
-``lsu_messages-no_replay``                    1     miss request for a line that is valid
-``lsu_messages-store_hold_while_waiting``     4     evicted data misses a committed store
-``lsu_pipeline-drain_ignores_columns``        7     load misses an older committed store
-``lsu_pipeline-no_l0_reservation``            8     merge finds the L0 full
-``lsu_pipeline-no_same_cycle_compare``        9     access completes ahead of an older overlapping
-                                                    access
-``lsu_pipeline-guard_counts_waiting_stores``  12    block does not drain without new work
-``lsu_messages-loads_pass_stores``            14    access completes ahead of an older access
-``lsu_messages-handler_waits_on_fill_port``   16    liveness property "quiescent" violated
-============================================  ====  ====================================================
+===============================================  ====  ====================================================
+Patch                                            Case  Expected failure
+===============================================  ====  ====================================================
+``lsu_messages-no_replay``                       1     miss request for a line that is valid
+``lsu_messages-store_hold_while_waiting``        4     evicted data misses a committed store
+``lsu_pipeline-lookup_keeps_drained_match``      6     matched L0 entry drained before its read
+``lsu_pipeline-drain_ignores_columns``           7     load misses an older committed store
+``lsu_pipeline-no_l0_reservation``               8     merge finds the L0 full
+``lsu_pipeline-no_same_cycle_compare``           9     access completes ahead of an older overlapping
+                                                       access
+``lsu_pipeline-guard_counts_waiting_stores``     12    block does not drain without new work
+``lsu_messages-loads_pass_stores``               14    access completes ahead of an older access
+``lsu_messages-handler_waits_on_fill_port``      16    liveness property "quiescent" violated
+``lsu_messages-dirty_set_after_drain``           17    clean line differs from memory
+``lsu_messages-cancelled_probe_skips_replay``    18    miss request for a line that is valid
+===============================================  ====  ====================================================
 
 16.5 Rules settled by the models
 --------------------------------
@@ -1041,9 +1073,9 @@ settled each one, and it now stands in the section named.
 | Rule                     | Settled as                                                 | Section        |
 +==========================+============================================================+================+
 | Miss on a line whose     | The probe is replayed rather than left waiting. Waiting    | 9.1            |
-| FILL beat 1 tag update   | also passed the pipeline model (1,083,600 states), because |                |
-| is under way             | the pipe hold keeps every probe from comparing tags in the |                |
-|                          | write cycle.                                               |                |
+| FILL beat 1 tag update   | also passed an earlier version of the pipeline model       |                |
+| is under way             | (1,083,600 states), because the pipe hold keeps every      |                |
+|                          | probe from comparing tags in the write cycle.              |                |
 +--------------------------+------------------------------------------------------------+----------------+
 | Split that misses on     | It waits for its low line and then probes both halves      | 8              |
 | both halves              | again.                                                     |                |
@@ -1068,10 +1100,11 @@ settled each one, and it now stands in the section named.
 +--------------------------+------------------------------------------------------------+----------------+
 | ``evict_ready``          | It never depends on ``fill_ready`` (case 16).              | Interface 11.5 |
 +--------------------------+------------------------------------------------------------+----------------+
-| L0 lookup cycle          | Both cycles passed, and the RTL uses cycle 2. It needs a   | 7              |
-|                          | store to stay pending through its cycle 4, and a store     |                |
-|                          | granted in cycle 2 must not keep the match of an entry     |                |
-|                          | that drains at the end of that cycle (cases 6 and 11).     |                |
+| L0 lookup cycle          | Cycle 2, as in the RTL, and both models carry only this    | 7              |
+|                          | cycle. It needs a store to stay pending through its cycle  |                |
+|                          | 4, and a store granted in cycle 2 must not keep the match  |                |
+|                          | of an entry that drains at the end of that cycle (cases 6  |                |
+|                          | and 11).                                                   |                |
 +--------------------------+------------------------------------------------------------+----------------+
 
 The interface section named above is that of the Haast-LSU interface
@@ -1080,40 +1113,35 @@ specification.
 16.6 Where the RTL differs from the models
 ------------------------------------------
 
-The models follow the rules as planned. The RTL differs from them in the
-points below, and the models have not been run again with these
-differences.
+Both models make the L0 lookup in cycle 2 and drop an entry that drains at
+the edge of its match. They set the dirty bit of a merge one cycle late, and
+they let a probe whose unit is cancelled in cycle 2 or 3 send its miss
+request, as the RTL does. The RTL differs from them in the points below, and
+the models have not been run with these differences.
 
 - The arbiter grants a unit only when no older eligible unit conflicts with
   it, granted or not (section 6). It never grants an access that the
   modelled arbiter refuses.
-- The drain skips the columns of every eligible unit (section 7), which only
-  withholds drains.
-- The L0 lookup is made in cycle 2, as in the second pipeline run, which is
-  not part of ``make model``. In that run the drain skips the entries
-  matched by stores granted in cycle 2. The RTL instead lets the drain take
-  such an entry and drops it from the registered match, so that the store,
-  which can only be a whole-doubleword store, takes a new entry (section 7).
-- A merge sets its dirty bit one cycle later (section 4.2), where both models
-  set it at the merge. In the cycle after a merge the RTL therefore holds an
-  L0 entry in a clean way, which the invariant "L0 entry lies in a valid
-  dirty way of its line" would reject.
-- The L0 reservation also counts a store in cycle 3 that misses and a
-  cancelled merge (section 6). It never admits a store that the modelled
-  count refuses.
+- The drain skips the columns of every eligible unit (section 7), where the
+  pipeline model skips those of the granted units. This only withholds
+  drains.
+- The L0 reservation also counts a store in cycle 3 that misses, a cancelled
+  merge and a store granted in its cancel cycle (section 6). It never admits
+  a store that the modelled count refuses.
+- The L0 match of a store whose unit is cancelled in cycle 2 or 3 keeps its
+  entry from the drain in cycles 3 and 4. Both models drop the match with
+  the unit, which only allows more drains.
 - Loads that are not split use pipe 0 and stores pipe 1 (section 6). With one
   load and one store a cycle this refuses no grant.
-- A unit cancelled in its cycle 2 can still be granted, and its probe is made
-  in the next cycle (section 6). A miss on that probe sends a miss request,
-  where the pipeline model frees the unit without a probe. A probe whose unit
-  is cancelled in its cycle 3 also sends a miss request on a miss (section
-  9.1), where the pipeline model sends none.
 - A split that misses on both halves requests only its low line, and
   requests the high line after its next probe (section 8). The pipeline
   model requests both lines at once.
-- An EVICT invalidates its way before it reads the banks (section 9.2),
-  where both models read the banks first. A load of the line can then miss,
-  and its miss request can be sent, before the evict beats have been taken.
+- An EVICT invalidates its way and reads its dirty bit in its tag update,
+  before it reads the banks (section 9.2). Both models read the banks and
+  the dirty bit first, which in the pipeline model puts the dirty read one
+  cycle earlier than in the RTL. In the RTL a load of the line can therefore
+  miss, and its miss request can be sent, before the evict beats have been
+  taken.
 - The replay of section 9.1 works through the outstanding-line table. A
   probe that misses on the line of a held FILL beat 1, requested or not,
   takes an entry already marked as sent, so no miss request goes out, and

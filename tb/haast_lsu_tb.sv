@@ -2231,6 +2231,8 @@ module haast_lsu_tb;
       wait_ops(ops);
       run_alone(make_op(0, 3, base));
     end
+
+    test_model_cancel();
     finish_test();
   endtask
 
@@ -3138,6 +3140,7 @@ module haast_lsu_tb;
     bit [30:0]   tag;
     bit [37:0]   line;
     bit [37:0]   other;
+    bit [63:0]   stored;
     longint      start;
     int          way;
     int          aligned;
@@ -3301,6 +3304,32 @@ module haast_lsu_tb;
     miss_hold = 0;
     wait_quiet(14);
     run_alone(make_op(0, 3, point_d(tag, 0)));
+
+    // Case 17, EVICT accepted in cycle 3, then in cycle 4, of a
+    // whole-doubleword store. The store reads no bank column, so its entry
+    // can drain in the first cycle after the merge, together with the late
+    // dirty bit set.
+    model_case(17, "EVICT of the way accepted in cycle 3 or 4 of a whole-doubleword store that hits");
+    for (int late = 0; late < 2; late++) begin
+      tag  = TAG_MODEL + 31'd24 + 31'(late);
+      line = line_of(tag, SET_X);
+      warm_line(line);
+      wait_quiet(14);
+      start = cycle + 4;
+      store = make_op(1, 3, point_d(tag, 0));
+      store.not_before = start;
+      issue_queue.push_back(store);
+      command = queue_command(1, line, find_way(line), 0, start + 4 + late);
+      wait_op(store);
+      stored = store.reverse ? {<<8{store.rs_value}} : store.rs_value;
+      wait_command(command, 200);
+      if (command.accept_cycle != store.last_go() + 3 + late)
+        fail($sformatf("case 17: EVICT accepted in cycle %0d, the store's cycle %0d was %0d",
+                       command.accept_cycle, 3 + late, store.last_go() + 3 + late));
+      if (!beat1_dirty || beat1_data[192 +: 64] != stored)
+        fail($sformatf("case 17: evict beat 1 dirty %b, doubleword 7 %h, store %s of %h",
+                       beat1_dirty, beat1_data[192 +: 64], store.describe(), stored));
+    end
   endtask
 
   // ----------------------------------------------------------------------
@@ -3487,6 +3516,77 @@ module haast_lsu_tb;
     if (misses_for(line) != 1 || load.done_cycle <= store.done_cycle)
       fail($sformatf("case 14: %0d miss requests, store done in cycle %0d and load in %0d",
                      misses_for(line), store.done_cycle, load.done_cycle));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Protocol model case on cancel
+  // ----------------------------------------------------------------------
+
+  task automatic test_model_cancel();
+    lsu_op       ops [$];
+    lsu_op       first;
+    lsu_op       second;
+    fill_command beat0;
+    fill_command beat1;
+    bit [30:0]   tag;
+    bit [37:0]   line;
+    longint      start;
+    int          way;
+    int          aligned;
+
+    // Case 18, case 1 with the second load cancelled in its cycle 3. Its
+    // probe still runs after the unit frees and must find the line in the
+    // outstanding-line table, so the sweep is that of case 1.
+    model_case(18, "second load of a missing line cancelled in cycle 3, in the tag read cycle of FILL beat 1");
+    aligned = 0;
+    for (int offset = -4; offset <= 1; offset++) begin
+      tag  = TAG_MODEL + 31'd32 + 31'(offset + 4);
+      line = line_of(tag, SET_X);
+      wait_quiet(14);
+      miss_hold = 1;
+      first = make_op(0, 3, point_d(tag, 0));
+      issue_queue.push_back(first);
+      wait_miss(line);
+      way   = free_way(7'(SET_X));
+      beat0 = queue_command(0, line, way, 0, cycle + 1);
+      wait_command(beat0, 200);
+
+      start  = cycle + 6;
+      second = make_op(0, 3, point_d(tag, 0));
+      second.not_before    = start + offset;
+      second.cancel_offset = 3;
+      issue_queue.push_back(second);
+      beat1 = queue_command(0, line, way, 1, start);
+      wait_command(beat1, 200);
+      ops.delete();
+      ops.push_back(first);
+      ops.push_back(second);
+      wait_ops(ops);
+
+      // A late miss request from the cancelled probe shows within a few cycles
+      repeat (4) @(posedge clk);
+
+      if (beat1.accept_cycle != start || second.accept_cycle != start + offset)
+        fail($sformatf("case 18 offset %0d: FILL beat 1 accepted in cycle %0d and load in %0d, planned %0d and %0d",
+                       offset, beat1.accept_cycle, second.accept_cycle, start, start + offset));
+      if (!second.cancelled || second.cancel_cycle != second.last_go() + 3)
+        fail($sformatf("case 18 offset %0d: second load cancelled %b in cycle %0d, its cycle 3 was %0d",
+                       offset, second.cancelled, second.cancel_cycle, second.last_go() + 3));
+      if (second.cancel_cycle == beat1.done_cycle - 2) begin
+        $display("BENCH %s model case 18: load cancelled in cycle 3 in the tag read cycle %0d at offset %0d",
+                 test_name, beat1.done_cycle - 2, offset);
+        aligned++;
+      end
+      if (first.done_cycle > beat1.done_cycle + 8)
+        fail($sformatf("case 18 offset %0d: first load done in cycle %0d, not released by the tag write before cycle %0d",
+                       offset, first.done_cycle, beat1.done_cycle));
+      if (misses_for(line) != 1)
+        fail($sformatf("case 18 offset %0d: %0d miss requests for line %h", offset, misses_for(line), line));
+      miss_hold = 0;
+      evict_and_wait(line);
+    end
+    if (aligned == 0)
+      fail("case 18: no cancelled load had its cycle 3 in the tag read cycle of FILL beat 1");
   endtask
 
   // ----------------------------------------------------------------------
