@@ -75,7 +75,7 @@ signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-run: $(FLOW_DIR)/6_final.gds
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/haast_lsu
+	signoff run $(CONFIG) -D flow=$(FLOW_DIR) -j $(THREADS) --out $(BUILD)/signoff/haast_lsu
 
 scan-sim-final: $(FLOW_DIR)/6_final.odb
 	$(MAKE) scan-sim SCAN_ODB=$(FLOW_DIR)/6_final.odb
@@ -91,7 +91,8 @@ check-floorplan-final: $(FLOW_DIR)/6_final.odb
 # Test command (CI)
 # ----------------------------------------------------------------------
 
-TEST_STEPS := test-cells test-compliance test-model bench place compliance check-floorplan test-floorplan-check early
+TEST_STEPS := test-cells test-compliance test-model bench reset-sim test-reset-sim place compliance check-floorplan \
+              test-floorplan-check scan-sim test-scan-sim early
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)

@@ -19,6 +19,10 @@ config = options.lefdef_config
 config.lef_files = lef_files
 config.read_lef_with_def = False
 
+# Supply straps go to layers of their own, so that the signal layers show
+# signal and clock wires alone.
+config.special_routing_suffix = ".SPECIAL"
+
 # Cells take their LEF outlines, because no GDS is read.
 config.macro_resolution_mode = 1
 config.produce_placement_blockages = True
@@ -39,6 +43,7 @@ KINDS = {
     "sequential": (0x60B060, 0x60B060, 0),
     "tap":        (0x505050, 0x505050, 0),
     "macro":      (0xB04040, 0xFF8080, 0),
+    "wire":       (0xC0A0E0, 0xC0A0E0, 9),
     "pin":        (0xFFFF40, 0xFFFF40, 0),
     "die":        (0x000000, 0xFFFFFF, 1),
 }
@@ -66,6 +71,11 @@ for index in source.layer_indexes():
         cell.shapes(layers["blockage"]).insert(top.shapes(index))
     elif info.name in ("M4.PIN", "M5.PIN"):
         cell.shapes(layers["pin"]).insert(top.shapes(index))
+
+    # Of a routed block only the upper signal layers are drawn, where the
+    # clock tree and the long cross-die wires run.
+    elif info.name in ("M5", "M6", "M7"):
+        cell.shapes(layers["wire"]).insert(top.shapes(index))
 cell.shapes(layers["die"]).insert(top.bbox())
 
 # ----------------------------------------------------------------------

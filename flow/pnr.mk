@@ -12,11 +12,15 @@ ODB_PY    := openroad -python -no_splash -exit
 FLOW_ENV  := THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) \
              FUNC_SDC=$(FUNC_SDC) DONT_USE=$(DONT_USE)
 
-.PHONY: floorplan pdn place check-floorplan test-floorplan-check FORCE
+.PHONY: floorplan pdn place cts global-route route gds check-floorplan test-floorplan-check FORCE
 
-floorplan: $(FLOW_DIR)/2_floorplan.odb
-pdn:       $(FLOW_DIR)/3_pdn.odb
-place:     $(FLOW_DIR)/4_place.odb
+floorplan:    $(FLOW_DIR)/2_floorplan.odb
+pdn:          $(FLOW_DIR)/3_pdn.odb
+place:        $(FLOW_DIR)/4_place.odb
+cts:          $(FLOW_DIR)/5_cts.odb
+global-route: $(FLOW_DIR)/6_1_global.odb
+route:        $(FLOW_DIR)/6_final.odb
+gds:          $(FLOW_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------
 # Input stamps
@@ -37,6 +41,18 @@ $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/3_pdn.odb $(DONT_USE) FORCE
 	@scripts/stamp.sh $@ $< $(FUNC_SDC) $(DONT_USE) flow/settings.tcl flow/scan.py flow/place.tcl \
 	  flow/picture.py
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_place.odb $(DONT_USE) FORCE
+	@scripts/stamp.sh $@ $< $(FUNC_SDC) $(DONT_USE) flow/settings.tcl flow/cts.tcl
+
+$(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
+	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/route.tcl
+
+$(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
+	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl
+
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE
+	@scripts/stamp.sh $@ $(FLOW_DIR)/6_final.def flow/settings.tcl
 
 # Run a tool with its log in the flow folder, and show the log's end when
 # it fails.
@@ -72,6 +88,46 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.stamp
 	$(call run,$(ODB_PY) flow/scan.py stitch $(FLOW_DIR)/4_2_global.odb $(FLOW_DIR)/4_3_stitched.odb \
 	  $(FLOW_DIR)/scan_chains.txt,$(FLOW_DIR)/4_3_stitch.log)
 	$(call run,PLACE_STEP=repair $(OPENROAD) flow/place.tcl,$(FLOW_DIR)/4_4_repair.log)
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call run,CTS_STEP=tree $(OPENROAD) flow/cts.tcl,$(FLOW_DIR)/5_1_tree.log)
+	$(call run,CTS_STEP=repair $(OPENROAD) flow/cts.tcl,$(FLOW_DIR)/5_2_repair.log)
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+$(FLOW_DIR)/6_1_global.odb: $(FLOW_DIR)/global_route.stamp
+	$(call run,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_1_global.log)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/detail_route.stamp
+	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_2_detail.log)
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# The layer map and the stream script are the installed flow's. The
+# technology file lists LEFs relative to the DEF's folder, so it is made
+# there. The SRAM views carry no layout, so their cells may stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_GDS     := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp
+	$(call run,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW_DIR)/klayout.lyt \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_DIR),$(FLOW_DIR)/6_3_tech.log)
+	$(call run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=haast_lsu -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(FLOW_DIR)/6_4_gds.log)
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets

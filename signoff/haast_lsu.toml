@@ -5,10 +5,14 @@
 include = "signoff/haast_lsu.limits.toml"
 design  = "design.json"
 
+# The flow folder follows FLOW_DIR of the Makefile (signoff run ... -D flow=DIR)
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/haast_lsu.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------
+# route.tcl  Global route, repair and detailed route on M2 to M7
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set flow_dir   $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+if {$::env(ROUTE_STEP) eq "global"} {
+  read_db $flow_dir/5_cts.odb
+} else {
+  read_db $flow_dir/6_1_global.odb
+}
+read_libraries {ss ff}
+set_dont_use $dont_use_cells
+source $rc_script
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# M2 carries the cell pin access and M3 the short hops between rows, so
+# both keep more room than the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+if {$::env(ROUTE_STEP) eq "global"} {
+
+  # ----------------------------------------------------------------------
+  # Global route
+  # ----------------------------------------------------------------------
+
+  global_route \
+    -guide_file $flow_dir/route.guide \
+    -congestion_iterations 100 \
+    -congestion_report_file $report_dir/congestion.rpt \
+    -verbose
+
+  estimate_parasitics -global_routing
+  report_wns -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+
+  # ----------------------------------------------------------------------
+  # Repair on routed parasitics
+  # ----------------------------------------------------------------------
+
+  # Global routing makes the wires longer than the placement estimate.
+  # Repair runs with those parasitics and the changed nets are routed
+  # again incrementally.
+  unset_case_analysis [get_ports scan_en]
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental \
+    -guide_file $flow_dir/route.guide \
+    -congestion_report_file $report_dir/congestion_repair.rpt
+
+  global_connect
+
+  # ASAP7 carries no antenna rules, so the check must find nothing and no
+  # diodes are inserted.
+  check_antennas -report_file $report_dir/antenna_global.rpt
+  write_db $flow_dir/6_1_global.odb
+
+  # ----------------------------------------------------------------------
+  # Reports
+  # ----------------------------------------------------------------------
+
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/global_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/global_hold.rpt
+  report_wns -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+
+} else {
+
+  # ----------------------------------------------------------------------
+  # Detailed route
+  # ----------------------------------------------------------------------
+
+  read_guides $flow_dir/route.guide
+
+  set_thread_count $::env(THREADS)
+  detailed_route \
+    -output_drc $report_dir/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+  check_antennas -report_file $report_dir/antenna.rpt
+
+  # ----------------------------------------------------------------------
+  # Fill
+  # ----------------------------------------------------------------------
+
+  # Filler cells carry only the rails, so they go in after routing without
+  # touching a wire. Decaps are left out because their M1 shapes can meet
+  # routed pins.
+  set fillers {}
+  foreach flavour {L R SL} {
+    lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  # The database and DEF are written before any extraction, which would
+  # drop the router's patches.
+  write_db  $flow_dir/6_final.odb
+  write_def $flow_dir/6_final.def
+  write_verilog $flow_dir/6_final.v
+
+  # ----------------------------------------------------------------------
+  # Picture
+  # ----------------------------------------------------------------------
+
+  exec klayout -zz -r flow/picture.py \
+    -rd def_file=$flow_dir/6_final.def \
+    -rd png_file=$flow_dir/route.png \
+    -rd lef_files=[join [concat [list $tech_lef] $cell_lefs $macro_lefs]]
+}
