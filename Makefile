@@ -78,14 +78,14 @@ signoff-run: $(FLOW_DIR)/6_final.gds
 	signoff run $(CONFIG) -D flow=$(FLOW_DIR) -j $(THREADS) --out $(BUILD)/signoff/haast_lsu
 
 scan-sim-final: $(FLOW_DIR)/6_final.odb
-	$(MAKE) scan-sim SCAN_ODB=$(FLOW_DIR)/6_final.odb
+	$(MAKE) scan-sim SCAN_ODB=$(FLOW_DIR)/6_final.odb SCAN_CHAINS=$(FLOW_DIR)/scan_chains_cts.txt
 
 compliance-final: $(FLOW_DIR)/6_final.odb
 	python3 scripts/compliance.py --approved $(BUILD)/cells/approved.txt $(FLOW_DIR)/6_final.def
 
 check-floorplan-final: $(FLOW_DIR)/6_final.odb
 	$(ODB_PY) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_floorplan.odb --placed $< \
-	  --chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
+	  --chains $(FLOW_DIR)/scan_chains_cts.txt --settings flow/settings.tcl
 
 # ----------------------------------------------------------------------
 # Test command (CI)

@@ -502,7 +502,11 @@ as ``pclk``.
 Every flip-flop is a scan flip-flop on a chain of its own clock domain. The
 flow replaces each flip-flop with an ASAP7 SDFH cell, which has a QN output
 only, and stitches eight chains in ``clk`` and one in ``pclk`` by location.
-A chain never ends on the first stage of a synchronizer. The RTL declares the
+Once the clock tree is built the chains are ordered again, so that the
+flip-flops of one clock leaf follow each other and a chain changes leaf as
+few times as it can. On the first tree this cut the scan inputs that fail
+hold at FF from 952 to 74. A chain never ends on the first stage of a
+synchronizer. The RTL declares the
 scan ports only, ties ``scan_out`` low and uses ``scan_en`` only on the clock
 gates' test enable and to force the SRAM chip enables low.
 

@@ -11,7 +11,7 @@ file mkdir $report_dir
 if {$::env(CTS_STEP) eq "tree"} {
   read_db $flow_dir/4_place.odb
 } else {
-  read_db $flow_dir/5_1_tree.odb
+  read_db $flow_dir/5_2_restitched.odb
 }
 read_libraries {ss ff}
 set_dont_use $dont_use_cells

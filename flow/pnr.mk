@@ -43,7 +43,7 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/3_pdn.odb $(DONT_USE) FORCE
 	  flow/picture.py
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/4_place.odb $(DONT_USE) FORCE
-	@scripts/stamp.sh $@ $< $(FUNC_SDC) $(DONT_USE) flow/settings.tcl flow/cts.tcl
+	@scripts/stamp.sh $@ $< $(FUNC_SDC) $(DONT_USE) flow/settings.tcl flow/cts.tcl flow/scan.py
 
 $(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
 	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/route.tcl
@@ -93,9 +93,13 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.stamp
 # Clock tree
 # ----------------------------------------------------------------------
 
+# The chains are ordered again once the leaves are known, so that each
+# chain steps between as few clock leaves as it can.
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run,CTS_STEP=tree $(OPENROAD) flow/cts.tcl,$(FLOW_DIR)/5_1_tree.log)
-	$(call run,CTS_STEP=repair $(OPENROAD) flow/cts.tcl,$(FLOW_DIR)/5_2_repair.log)
+	$(call run,$(ODB_PY) flow/scan.py restitch $(FLOW_DIR)/5_1_tree.odb $(FLOW_DIR)/5_2_restitched.odb \
+	  $(FLOW_DIR)/scan_chains_cts.txt,$(FLOW_DIR)/5_2_restitch.log)
+	$(call run,CTS_STEP=repair $(OPENROAD) flow/cts.tcl,$(FLOW_DIR)/5_3_repair.log)
 
 # ----------------------------------------------------------------------
 # Routing

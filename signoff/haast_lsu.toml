@@ -2,8 +2,12 @@
 # haast_lsu.toml  Sign-off configuration of the block
 # ----------------------------------------------------------------------
 
-include = "signoff/haast_lsu.limits.toml"
-design  = "design.json"
+include  = "signoff/haast_lsu.limits.toml"
+design   = "design.json"
+
+# About 63,000 placed cells with 20 SRAMs: every tool gets three times its
+# usual time before it counts as timed out.
+patience = 3
 
 # The flow folder follows FLOW_DIR of the Makefile (signoff run ... -D flow=DIR)
 [vars]
