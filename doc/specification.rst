@@ -728,14 +728,21 @@ spare time of cycle 3. The last fallback is a seventh stage with
 =========================
 
 The power grid is a mesh on M8 and M9, with stacked vias down to the M1 and
-M2 rails and to the macros' M4 power pins. The M9 straps are the block's
+M2 rails and to the macros' M4 power pins. Pairs of 0.288 um M7 straps every
+5.4 um carry the rails up to the mesh, because most of the static drop sits
+in the single-cut via stacks from the rails. They take about a tenth of the
+M7 tracks, which the signal routing does not need (M7 demand after global
+routing is 7 % of its resources). M8 straps are 2 um pairs every 6 um and
+M9 straps 4 um every 10 um. The M9 straps are the block's
 supply pins. For the drop check the supply is fed at points on the M9
 straps on a 50 um grid, which stand for the chip's bumps. Feeding the whole
 length of the straps would hide the drop of the mesh itself.
 
-The static drop limit is 3% of each rail, 21 mV on VDD and 21 mV on VSS at
-the typical supply of 0.70 V. The block is flat, so the whole limit belongs
-to its own grid. The macro power at full rate is listed below.
+The static drop limit is 3% of each rail. The drop is judged at SS, 0.63 V
+and 100 C, where the fixed macro power draws the most current and leakage
+is several times that at TT, so the limit is 18.9 mV on VDD and on VSS. The
+block is flat, so the whole limit belongs to its own grid. The macro power
+at full rate is listed below.
 
 =======================  =====  ============  =========
 Macro                    Count  Power each    Total
@@ -746,7 +753,7 @@ All macros               20                   66 mW
 =======================  =====  ============  =========
 
 The 56 mW of the banks falls on their 11,235 um2, about 5 W/mm2. A 50 um
-square over the bank rows then draws about 12.5 mW, or 18 mA at 0.70 V, from
+square over the bank rows then draws about 12.5 mW, or 20 mA at 0.63 V, from
 its feed point. The M8 and M9 straps over the bank rows are sized for this
 current within the 3% limit. The standard-cell power comes from the
 sustained workload and adds to the macro power.

@@ -14,18 +14,30 @@ not exist. The record of each run is in the file named in its first column.
 
 .. table:: Table 1. Runs
 
-   ===================================  ========  ==============  =========  ============  =========  ========  =====  ==========
-   Run                                  Commit    Stage reached   WNS, ps    TNS, ns       Hold, ps   Overflow  DRC    Area, um2
-   ===================================  ========  ==============  =========  ============  =========  ========  =====  ==========
-   ``trial_synthesis.rst`` (S1)         6d35b5d   synthesis       -1.7       \-            \-         \-        \-     5,854    
-   ``P1_first_placement.rst`` (P1)      8fd2080   placement       -85.3      -20.3         \-         \-        \-     19,553
-   P2 (in ``P3_placement...``)          fa519f0   global place.   stopped    \-            \-         \-        \-     \-
-   ``P3_placement_after_...`` (P3)      622bbbd   placement       -9.1       -0.12         \-         \-        \-     19,904
-   ``P4_ci_dry_run.rst`` (P4)           5d9cdce   placement       0.0        0.0           \-         \-        \-     19,906
-   ===================================  ========  ==============  =========  ============  =========  ========  =====  ==========
+   ===================================  =======  =============  =======  =======  ========  ========  ======  =========
+   Run                                  Commit   Stage reached  WNS, ps  TNS, ns  Hold, ps  Overflow  DRC     Area, um2
+   ===================================  =======  =============  =======  =======  ========  ========  ======  =========
+   ``trial_synthesis.rst`` (S1)         6d35b5d  synthesis      -1.7     \-       \-        \-        \-      5,854
+   ``P1_first_placement.rst`` (P1)      8fd2080  placement      -85.3    -20.3    \-        \-        \-      19,553
+   P2 (in ``P3_placement...``)          fa519f0  global place.  stopped  \-       \-        \-        \-      \-
+   ``P3_placement_after_...`` (P3)      622bbbd  placement      -9.1     -0.12    \-        \-        \-      19,904
+   ``P4_ci_dry_run.rst`` (P4)           5d9cdce  placement      0.0      0.0      \-        \-        \-      19,906
+   P5 (in ``C1_first_clock_tree.rst``)  6c31c95  placement      0.0      0.0      \-        \-        \-      19,906
+   ``C1_first_clock_tree.rst`` (C1)     563a146  clock tree     +0.007   0.0      +15.0     \-        \-      lost
+   ``R1_route_trial.rst`` (R1)          3f765d3  detail route   -178.1   -99.0    -81.0     0         23,874  20,125
+   ``P6_C2_changed_rtl...`` (P6)        563a146  placement      0.0      0.0      \-        \-        \-      19,942
+   ``P6_C2_changed_rtl...`` (C2)        563a146  clock tree     0.0      0.0      +9.0      \-        \-      20,731
+   ``R2_first_routed_pass.rst`` (G2)    3f765d3  global route   -47.0    -0.67    -20.5     0         \-      20,781
+   ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
 
 - S1 timing is of the synthesized netlist with no wire load, NUM_UNITS = 6.
 - S1 area is standard cells alone. Later areas are of placed standard
   cells, with the 12,680 um2 of macros on top.
+- Clock-tree rows give setup at SS and hold at FF on placement parasitics
+  after the tree's repair. Global-route rows use global-route parasitics.
+- R1 routed the C1 tree without repair and was stopped after the first
+  detailed iteration; its timing is at global route and its DRC count is
+  the router's after that iteration. C1 lost its database, so its area was
+  not read.
