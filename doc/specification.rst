@@ -1161,3 +1161,14 @@ the models have not been run with these differences.
   FILL was accepted, which the miss handler must answer with the fill under
   way (section 11.5 of the interface specification). The message model's
   handler fills only requested lines, so neither model covers this case.
+
+
+17 RTL freeze
+=============
+
+The RTL is frozen at commit 72d020c. The last changes before the freeze
+took the late ``iss_valid`` and ``fill_valid`` inputs off the enables of
+the immediate and fill beat registers (section 11), after the first clock
+tree had clocked the gates 90 to 160 ps ahead of their registers. Each
+later RTL change needs a reason from a report, a review or a failing test,
+and is listed with that reason in the README.

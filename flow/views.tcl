@@ -39,6 +39,7 @@ read_sdc $sdc_copy
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/haast_lsu.spef
+read_spef $views_dir/haast_lsu.spef
 
 set_case_analysis 0 [get_ports scan_en]
 write_timing_model -library_name haast_lsu_$corner $views_dir/haast_lsu_$corner.lib

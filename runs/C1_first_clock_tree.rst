@@ -2,9 +2,9 @@
 .. C1_first_clock_tree.rst  First clock tree and repair at SS and FF
 .. ----------------------------------------------------------------------
 
-=============================================
+===========================================
 C1 First clock tree and repair at SS and FF
-=============================================
+===========================================
 
 1 Run
 =====

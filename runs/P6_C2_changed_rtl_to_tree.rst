@@ -2,9 +2,9 @@
 .. P6_C2_changed_rtl_to_tree.rst  Placement and clock tree of the new enables
 .. ----------------------------------------------------------------------
 
-==================================================
+=====================================================
 P6 and C2 Placement and clock tree of the new enables
-==================================================
+=====================================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. R1_route_trial.rst  Trial route of the first clock tree
 .. ----------------------------------------------------------------------
 
-=====================================
+======================================
 R1 Trial route of the first clock tree
-=====================================
+======================================
 
 1 Run
 =====
