@@ -28,6 +28,7 @@ not exist. The record of each run is in the file named in its first column.
    ``P6_C2_changed_rtl...`` (P6)        563a146  placement      0.0      0.0      \-        \-        \-      19,942
    ``P6_C2_changed_rtl...`` (C2)        563a146  clock tree     0.0      0.0      +9.0      \-        \-      20,731
    ``R2_first_routed_pass.rst`` (G2)    3f765d3  global route   -47.0    -0.67    -20.5     0         \-      20,781
+   ``R2_first_routed_pass.rst`` (R2)    3f765d3  detail route   \-       \-       \-        0         5,681   \-
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -41,3 +42,5 @@ Notes on the table:
   detailed iteration; its timing is at global route and its DRC count is
   the router's after that iteration. C1 lost its database, so its area was
   not read.
+- R2 was still routing at the time of writing. Its DRC count is the
+  router's after its third iteration (iteration 2).

@@ -23,8 +23,9 @@ flip-flops (green) among the standard cells (blue).
 The block is **not signed off**. This is the first full pass: the block has
 been given its clock tree, repaired at SS and FF, and routed globally, and
 detailed routing of that database (run R2) was still in progress when these
-figures were written, so GDS, the hand-off views and a whole sign-off run
-have not been reached yet. Flat timing across a hierarchy does not apply,
+figures were written (5,681 router violations after its third iteration),
+so GDS, the hand-off views and a whole sign-off run have not been reached
+yet. Flat timing across a hierarchy does not apply,
 because the block is flat.
 
 Every figure below names the run that made it; the runs are recorded in
@@ -49,7 +50,7 @@ The targets and the measured figures are listed below.
 | Gate simulation, equivalence, RTL match, structure, crossings | pass | pass on the clock-tree database | signoff `--only`, C2 |
 | Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim`, placed database of P5 |
 | No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, 72d020c |
-| Routing, DRC, LVS, antennas | clean | not reached | R2 in detailed routing |
+| Routing, DRC, LVS, antennas | clean | not reached; 5,681 router violations after the third detailed iteration | R2, 3f765d3 |
 | Static IR drop per rail, power | at most 3 % | not reached | needs the routed database |
 
 ## Closed and open
