@@ -12,13 +12,14 @@ ODB_PY    := openroad -python -no_splash -exit
 FLOW_ENV  := THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) \
              FUNC_SDC=$(FUNC_SDC) DONT_USE=$(DONT_USE)
 
-.PHONY: floorplan pdn place cts global-route route gds check-floorplan test-floorplan-check FORCE
+.PHONY: floorplan pdn place cts global-route detail-route route gds check-floorplan test-floorplan-check FORCE
 
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
 pdn:          $(FLOW_DIR)/3_pdn.odb
 place:        $(FLOW_DIR)/4_place.odb
 cts:          $(FLOW_DIR)/5_cts.odb
 global-route: $(FLOW_DIR)/6_1_global.odb
+detail-route: $(FLOW_DIR)/6_2_routed.odb
 route:        $(FLOW_DIR)/6_final.odb
 gds:          $(FLOW_DIR)/6_final.gds
 
@@ -50,6 +51,9 @@ $(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
 
 $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
 	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl
+
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
+	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/eco.tcl flow/picture.py
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(FLOW_DIR)/6_final.def flow/settings.tcl
@@ -108,8 +112,13 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
 $(FLOW_DIR)/6_1_global.odb: $(FLOW_DIR)/global_route.stamp
 	$(call run,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_1_global.log)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/detail_route.stamp
+$(FLOW_DIR)/6_2_routed.odb: $(FLOW_DIR)/detail_route.stamp
 	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_2_detail.log)
+
+# Last setup and hold misses are repaired on the routed database, and the
+# fill goes in after that.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/eco.stamp
+	$(call run,$(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
 
 # ----------------------------------------------------------------------
 # GDS

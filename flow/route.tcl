@@ -103,33 +103,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   check_antennas -report_file $report_dir/antenna.rpt
 
-  # ----------------------------------------------------------------------
-  # Fill
-  # ----------------------------------------------------------------------
-
-  # Filler cells carry only the rails, so they go in after routing without
-  # touching a wire. Decaps are left out because their M1 shapes can meet
-  # routed pins.
-  set fillers {}
-  foreach flavour {L R SL} {
-    lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-
-  # The database and DEF are written before any extraction, which would
-  # drop the router's patches.
-  write_db  $flow_dir/6_final.odb
-  write_def $flow_dir/6_final.def
-  write_verilog $flow_dir/6_final.v
-
-  # ----------------------------------------------------------------------
-  # Picture
-  # ----------------------------------------------------------------------
-
-  exec klayout -zz -r flow/picture.py \
-    -rd def_file=$flow_dir/6_final.def \
-    -rd png_file=$flow_dir/route.png \
-    -rd lef_files=[join [concat [list $tech_lef] $cell_lefs $macro_lefs]]
+  # Fill, the final database and the picture follow the ECO stage
+  # (flow/eco.tcl), which reads this database.
+  write_db $flow_dir/6_2_routed.odb
 }

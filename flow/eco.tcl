@@ -1,0 +1,208 @@
+# ----------------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed database, fill and final database
+# ----------------------------------------------------------------------
+#
+# Reads the detailed-routed database, extracts its parasitics and times
+# it at SS and FF. Where setup or hold misses remain, repair_timing edits
+# the netlist, the edited cells are legalised with every other cell
+# locked, the wires of each net whose pins changed or moved are removed,
+# and those nets are routed again globally and in detail. Fill goes in
+# last, and the final database, DEF and netlist are written before any
+# later extraction.
+
+source flow/settings.tcl
+
+set flow_dir   $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+read_db $flow_dir/6_2_routed.odb
+read_libraries {ss ff}
+set_dont_use $dont_use_cells
+source $rc_script
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, so both corners read the same
+# parasitics. The SPEF is rewritten after each extraction.
+proc extract_both {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef $::flow_dir/$name.spef
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_summary {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set tns   [sta::total_negative_slack_cmd max]
+  puts [format "%-24s setup WNS %8.1f ps  TNS %9.1f ps  hold WNS %8.1f ps" $label \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+  return [list $setup $hold]
+}
+
+extract_both 6_3_eco_before
+set_case_analysis 0 [get_ports scan_en]
+lassign [slack_summary "routed, func"] func_setup func_hold
+unset_case_analysis [get_ports scan_en]
+lassign [slack_summary "routed, scan_en free"] free_setup free_hold
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_before_hold.rpt
+
+# ----------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------
+
+# The pins of a net: each instance pin with its cell, place and
+# orientation, and each block pin. A net whose list differs after the
+# edits is routed again.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set hold_margin 5
+set edited 0
+
+if {$free_setup < 0 || $free_hold < 0} {
+  set edited 1
+
+  foreach net [signal_nets] {
+    set before([$net getName]) [net_signature $net]
+  }
+  foreach inst [$block getInsts] {
+    set status([$inst getName]) [$inst getPlacementStatus]
+    set master([$inst getName]) [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Only new and resized cells move: every cell that was there before
+  # and kept its master is locked while the edited ones are legalised.
+  set old_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists status($name)] && $master($name) eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend old_cells $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $old_cells {
+    set name [$inst getName]
+    $inst setPlacementStatus $status($name)
+  }
+
+  set rerouted 0
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![info exists before($name)] || $before($name) ne [net_signature $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO: $rerouted nets to route again"
+
+  global_route -end_incremental \
+    -guide_file $flow_dir/route_eco.guide \
+    -congestion_report_file $report_dir/congestion_eco.rpt
+
+  set_thread_count $::env(THREADS)
+  detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+  check_antennas -report_file $report_dir/antenna_eco.rpt
+} else {
+  puts "ECO: no setup or hold miss on the routed database, nothing edited"
+}
+
+# ----------------------------------------------------------------------
+# Fill and final database
+# ----------------------------------------------------------------------
+
+# Filler cells carry only the rails, so they go in after routing without
+# touching a wire. Decaps are left out because their M1 shapes can meet
+# routed pins.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before any extraction, which would
+# drop the router's patches.
+write_db  $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+write_verilog $flow_dir/6_final.v
+
+# ----------------------------------------------------------------------
+# Reports after the ECO
+# ----------------------------------------------------------------------
+
+if {$edited} {
+  extract_both 6_3_eco_after
+}
+set_case_analysis 0 [get_ports scan_en]
+slack_summary "final, func"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $report_dir/final_hold.rpt
+unset_case_analysis [get_ports scan_en]
+slack_summary "final, scan_en free"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+exec klayout -zz -r flow/picture.py \
+  -rd def_file=$flow_dir/6_final.def \
+  -rd png_file=$flow_dir/route.png \
+  -rd lef_files=[join [concat [list $tech_lef] $cell_lefs $macro_lefs]]
