@@ -99,7 +99,9 @@ proc signal_nets {} {
 set hold_margin 5
 set edited 0
 
-if {$free_setup < 0 || $free_hold < 0} {
+# ECO_REPAIR = 0 writes the routed database as it is, with fill, so that
+# sign-off can start on it while an ECO round runs elsewhere.
+if {$::env(ECO_REPAIR) && ($free_setup < 0 || $free_hold < 0)} {
   set edited 1
 
   foreach net [signal_nets] {
@@ -156,7 +158,7 @@ if {$free_setup < 0 || $free_hold < 0} {
 
   check_antennas -report_file $report_dir/antenna_eco.rpt
 } else {
-  puts "ECO: no setup or hold miss on the routed database, nothing edited"
+  puts "ECO: nothing edited (ECO_REPAIR $::env(ECO_REPAIR))"
 }
 
 # ----------------------------------------------------------------------

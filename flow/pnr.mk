@@ -6,6 +6,7 @@ FLOW_DIR  ?= $(BUILD)/flow
 NETLIST   ?= $(BUILD)/synth/haast_lsu.v
 FUNC_SDC  ?= sdc/func.sdc
 DONT_USE  ?= $(BUILD)/cells/dont_use.txt
+ECO_REPAIR ?= 1
 
 OPENROAD  := openroad -no_splash -exit
 ODB_PY    := openroad -python -no_splash -exit
@@ -53,7 +54,7 @@ $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
 	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
-	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/eco.tcl flow/picture.py
+	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/eco.tcl flow/picture.py -- ECO_REPAIR=$(ECO_REPAIR)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(FLOW_DIR)/6_final.def flow/settings.tcl
@@ -118,7 +119,7 @@ $(FLOW_DIR)/6_2_routed.odb: $(FLOW_DIR)/detail_route.stamp
 # Last setup and hold misses are repaired on the routed database, and the
 # fill goes in after that.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/eco.stamp
-	$(call run,$(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
+	$(call run,ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
 
 # ----------------------------------------------------------------------
 # GDS
