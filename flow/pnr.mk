@@ -7,6 +7,7 @@ NETLIST   ?= $(BUILD)/synth/haast_lsu.v
 FUNC_SDC  ?= sdc/func.sdc
 DONT_USE  ?= $(BUILD)/cells/dont_use.txt
 ECO_REPAIR ?= 1
+DROUTE_END_ITER ?= 64
 
 OPENROAD  := openroad -no_splash -exit
 ODB_PY    := openroad -python -no_splash -exit
@@ -51,7 +52,7 @@ $(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
 	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/route.tcl
 
 $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
-	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl
+	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl -- DROUTE_END_ITER=$(DROUTE_END_ITER)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
 	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/eco.tcl flow/picture.py -- ECO_REPAIR=$(ECO_REPAIR)
@@ -114,7 +115,7 @@ $(FLOW_DIR)/6_1_global.odb: $(FLOW_DIR)/global_route.stamp
 	$(call run,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_1_global.log)
 
 $(FLOW_DIR)/6_2_routed.odb: $(FLOW_DIR)/detail_route.stamp
-	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_2_detail.log)
+	$(call run,ROUTE_STEP=detail DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_2_detail.log)
 
 # Last setup and hold misses are repaired on the routed database, and the
 # fill goes in after that.

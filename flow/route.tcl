@@ -95,10 +95,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   read_guides $flow_dir/route.guide
 
+  # DROUTE_END_ITER bounds the router's iterations, so that a run that no
+  # longer converges still writes its database for sign-off.
   set_thread_count $::env(THREADS)
   detailed_route \
     -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
     -verbose 1
 
   check_antennas -report_file $report_dir/antenna.rpt

@@ -150,7 +150,7 @@ and runs outside CI. Other targets:
 | `make cells` | approved and removed cell lists in `build/cells/` |
 | `make synth` | `build/synth/haast_lsu.v` |
 | `make trial-synth` | NUM_UNITS 4 to 8 in `build/synth_trial/` |
-| `make floorplan`, `pdn`, `place`, `cts`, `global-route`, `route`, `gds` | a database after each stage in `build/flow/` |
+| `make floorplan`, `pdn`, `place`, `cts`, `global-route`, `detail-route`, `route`, `gds` | a database after each stage in `build/flow/`; `route` ends with the ECO stage and fill |
 | `make views` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
 | `make model` | both Murphi models (outside CI) |
 | `make bench` | bench, coverage and mutants through `signoff` |
@@ -158,6 +158,11 @@ and runs outside CI. Other targets:
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make compliance` | instances outside the approved list and the Vt mix of the placed design |
 | `make check-floorplan` | floorplan, pin-side, macro and scan-chain check of the placed design |
+
+The ECO stage (`flow/eco.tcl`) times the routed database on extracted
+parasitics at SS and FF. Where setup or hold still miss, it repairs them
+with every other cell locked, routes the changed nets again, and then adds
+fill and writes `6_final.odb`. `ECO_REPAIR=0` skips the edits.
 
 A stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder; everything in it is rebuilt from
@@ -172,7 +177,7 @@ sign-off configuration takes it as `-D flow=DIR`.
 | `tb/` | self-checking testbench, reset and scan shift benches |
 | `model/` | Murphi models and the Python reference model |
 | `sdc/` | constraints by mode |
-| `flow/` | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, GDS and views |
+| `flow/` | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
 | `scripts/` | approved cell list, compliance report, floorplan check, scan shift simulation and build utilities |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface specification, review table |
