@@ -22,6 +22,7 @@ config.read_lef_with_def = False
 # Supply straps go to layers of their own, so that the signal layers show
 # signal and clock wires alone.
 config.special_routing_suffix = ".SPECIAL"
+config.special_routing_datatype = 100
 
 # Cells take their LEF outlines, because no GDS is read.
 config.macro_resolution_mode = 1
@@ -55,6 +56,8 @@ layers = {kind: picture.layer(index + 1, 0) for index, kind in enumerate(KINDS)}
 
 for instance in top.each_inst():
     name = instance.cell.name
+    if name.startswith("FILLER"):
+        continue
     if name.startswith("fakeram"):
         kind = "macro"
     elif name.startswith("TAPCELL"):
@@ -74,7 +77,7 @@ for index in source.layer_indexes():
 
     # Of a routed block only the upper signal layers are drawn, where the
     # clock tree and the long cross-die wires run.
-    elif info.name in ("M5", "M6", "M7"):
+    elif info.name.split(";")[0] in ("M5", "M6", "M7") and "SPECIAL" not in info.name:
         cell.shapes(layers["wire"]).insert(top.shapes(index))
 cell.shapes(layers["die"]).insert(top.bbox())
 
