@@ -69,6 +69,9 @@ def read_components(path):
     return components
 
 
+PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")
+
+
 # Flavour from the ASAP7 name suffix
 def flavour(master):
     for suffix, name in (("_ASAP7_75t_SL", "SLVT"), ("_ASAP7_75t_L", "LVT"), ("_ASAP7_75t_R", "RVT")):
@@ -92,14 +95,21 @@ def main():
     outside = collections.Counter()
     mix = collections.Counter()
     cells = 0
+    physical = 0
     macro_count = 0
     for _, master in components:
         if master in macros:
             macro_count += 1
             continue
-        cells += 1
         if master not in approved:
             outside[master] += 1
+
+        # Fill, tap and decap cells carry no logic, so the Vt share is of
+        # the other cells alone.
+        if PHYSICAL.match(master):
+            physical += 1
+            continue
+        cells += 1
         kind = flavour(master)
         if kind is None:
             mix["other"] += 1
@@ -107,11 +117,12 @@ def main():
             mix[kind] += 1
 
     if cells == 0:
-        fail("no standard cells in the design")
+        fail("no logic cells in the design")
 
     slvt_share = 100.0 * mix["SLVT"] / cells
     print(f"design           {arguments.def_file}")
-    print(f"standard cells   {cells}")
+    print(f"logic cells      {cells}")
+    print(f"fill and taps    {physical}")
     print(f"macros           {macro_count}")
     print(f"outside list     {sum(outside.values())}")
     for master, count in sorted(outside.items()):
