@@ -36,14 +36,20 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 # ASAP7 has one set of extraction rules, so both corners read the same
-# parasitics. The SPEF is rewritten after each extraction.
+# parasitics. Those of the routed database come from flow/extract.tcl,
+# because extraction drops the router's patches, and the edited database
+# is extracted here only after it has been written.
+proc read_both {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc extract_both {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   set spef $::flow_dir/$name.spef
   write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
+  read_both $spef
 }
 
 proc slack_summary {label} {
@@ -55,7 +61,7 @@ proc slack_summary {label} {
   return [list $setup $hold]
 }
 
-extract_both 6_3_eco_before
+read_both $flow_dir/6_2_routed.spef
 set_case_analysis 0 [get_ports scan_en]
 lassign [slack_summary "routed, func"] func_setup func_hold
 unset_case_analysis [get_ports scan_en]

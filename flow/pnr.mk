@@ -55,7 +55,8 @@ $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
 	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl -- DROUTE_END_ITER=$(DROUTE_END_ITER)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
-	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/eco.tcl flow/picture.py -- ECO_REPAIR=$(ECO_REPAIR)
+	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl flow/eco.tcl flow/picture.py \
+	  -- ECO_REPAIR=$(ECO_REPAIR)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(FLOW_DIR)/6_final.def flow/settings.tcl
@@ -120,6 +121,7 @@ $(FLOW_DIR)/6_2_routed.odb: $(FLOW_DIR)/detail_route.stamp
 # Last setup and hold misses are repaired on the routed database, and the
 # fill goes in after that.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/eco.stamp
+	$(call run,$(OPENROAD) flow/extract.tcl,$(FLOW_DIR)/6_3_extract.log)
 	$(call run,ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
 
 # ----------------------------------------------------------------------

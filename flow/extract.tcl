@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# extract.tcl  Parasitics of the routed database
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set flow_dir $::env(FLOW_DIR)
+read_db $flow_dir/6_2_routed.odb
+
+# Extraction drops the router's patches from the database in memory, so
+# it runs in a session of its own and the ECO stage reads the SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_2_routed.spef
