@@ -29,18 +29,31 @@ not exist. The record of each run is in the file named in its first column.
    ``P6_C2_changed_rtl...`` (C2)        563a146  clock tree     0.0      0.0      +9.0      \-        \-      20,731
    ``R2_first_routed_pass.rst`` (G2)    3f765d3  global route   -47.0    -0.67    -20.5     0         \-      20,781
    ``R2_first_routed_pass.rst`` (R2)    3f765d3  detail route   \-       \-       \-        0         5,681   \-
+   ``X1_grid_and_router_time.rst``      3ef63b0  detail route   \-       \-       \-        \-        \-      \-
+   ``R2_first_routed_pass.rst`` (R2b)   35d5614  detail route   \-       \-       \-        0         23,911  \-
+   ``R2_first_routed_pass.rst`` (R2c)   1d735b9  sign-off       -53.4    -6.36    -24.4     0         5,681   20,781
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
 
 - S1 timing is of the synthesized netlist with no wire load, NUM_UNITS = 6.
-- S1 area is standard cells alone. Later areas are of placed standard
-  cells, with the 12,680 um2 of macros on top.
+- S1 area is standard cells alone. Later areas are those of
+  ``report_design_area``: placed standard cells and the 12,680 um2 of
+  macros together.
 - Clock-tree rows give setup at SS and hold at FF on placement parasitics
   after the tree's repair. Global-route rows use global-route parasitics.
 - R1 routed the C1 tree without repair and was stopped after the first
   detailed iteration; its timing is at global route and its DRC count is
   the router's after that iteration. C1 lost its database, so its area was
   not read.
-- R2 was still routing at the time of writing. Its DRC count is the
-  router's after its third iteration (iteration 2).
+- R2 was stopped with the session in its fourth iteration. Its DRC count
+  is the router's after its third iteration (iteration 2).
+- X1 was three one-iteration routes of the G2 database with different
+  supply grids, each stopped at 10 % of its first iteration.
+- R2b repeated R2 and was killed for lack of memory in iteration 1. Its
+  DRC count is the router's after iteration 0.
+- R2c is the G2 database routed for three iterations and judged by a whole
+  ``signoff run``. Its timing is sign-off's on extracted parasitics, and
+  its DRC count is the router's; the sign-off figures are in its record.
+  ``runs/signoff.csv`` was written by that run's ``--record`` option, and
+  ``runs/reports/`` holds its worst setup and hold paths.

@@ -11,47 +11,58 @@ return through an align stage to the write ports. Misses, fills and
 evictions leave on the north edge and APB reaches the configuration and
 error registers.
 
-![Placed block](doc/images/placed.png)
+![Routed block](doc/images/routed.png)
 
-The picture shows placement run P6 (commit 563a146): the unit column at the
-west, the two tag macros of each pipe at the west end of each bank row, the
-16 banks in two rows, the crossbar spine between the rows, and the
-flip-flops (green) among the standard cells (blue).
+The picture shows routed run R2c (6_final.def, ECO stage without repair,
+commit 1d735b9), drawn by `flow/picture.py`: the unit column at the west,
+the two tag macros of each pipe at the west end of each bank row, the 16
+banks in two rows, the crossbar spine between the rows, the flip-flops
+(green) among the standard cells (blue), and the M5 to M7 wires (violet).
 
 ## Status
 
-The block is **not signed off**. This is the first full pass: the block has
-been given its clock tree, repaired at SS and FF, and routed globally, and
-detailed routing of that database (run R2) was still in progress when these
-figures were written (5,681 router violations after its third iteration),
-so GDS, the hand-off views and a whole sign-off run have not been reached
-yet. Flat timing across a hierarchy does not apply,
+The block is **not signed off**. The first full pass has reached GDS and a
+whole `signoff run` in both modes (run R2c, verdict SIGNOFF FAIL: 22 checks
+pass, and routing, drc, lvs, slack, clocks and electrical fail). Detailed
+routing did not converge: it was bounded at its third iteration with 5,681
+router violations, mostly M3 shorts to the rail via stacks in the crossbar
+spine, so the routed database is not clean and the ECO stage's repair was
+not run on it. Every miss stands in `signoff/pending` with its figure.
+`make signoff` has not yet run from a clean checkout; R2c was built stage by
+stage from the same scripts. Flat timing across a hierarchy does not apply,
 because the block is flat.
 
 Every figure below names the run that made it; the runs are recorded in
-`runs/`, and `runs/runs.rst` holds the table of runs.
+`runs/`, and `runs/runs.rst` holds the table of runs. The sign-off figures
+are those of `signoff run` on R2c at commit 1d735b9 (`runs/signoff.csv`).
 
 The targets and the measured figures are listed below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput | 1000 operations per 1000 cycles | 1000 | bench `workload`, 9f0b1ad |
-| Load hit, operand go to write-port request | at most 8 cycles | 4 | bench `latency`, 9f0b1ad |
-| Bench runs | all pass | 11 of 11 | signoff bench, 9f0b1ad |
-| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, 9f0b1ad |
-| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, 1c72dda |
-| Placed cells without taps | about 50,000 | 54,604 | P6, 563a146 |
-| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 | P6, 563a146 |
-| Setup at SS | WNS 0 after routing | 0.0 ps after the tree's repair (C2); -47.0 ps on global-route parasitics (G2) | C2 563a146, G2 3f765d3 |
-| Hold at FF | WNS 0 after routing | +9.0 ps after the tree's repair (C2); -20.5 ps on global-route parasitics (G2) | C2 563a146, G2 3f765d3 |
-| Global-route overflow | none | 0 | G2, 3f765d3 |
-| Instances outside the approved list | 0 | 0 | `make compliance`, P6 |
-| SLVT share of cells | at most 35 % | 1.8 % | `make compliance`, P6 |
-| Gate simulation, equivalence, RTL match, structure, crossings | pass | pass on the clock-tree database | signoff `--only`, C2 |
-| Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim`, placed database of P5 |
+| Sustained throughput | 1000 operations per 1000 cycles | 1000 | signoff bench (`workload`), R2c 1d735b9 |
+| Load hit, operand go to write-port request | at most 8 cycles | 4 | signoff bench (`latency`), R2c 1d735b9 |
+| Bench and gate simulation items | all pass | 15 of 15, 22 of 22 | signoff bench, gatesim, R2c 1d735b9 |
+| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, R2c 1d735b9 |
+| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, R2c 1d735b9 |
+| Placed cells without fill and taps | about 50,000 | 63,443 (42,469 synthesized logic cells) | R2c 1d735b9 |
+| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 (58.5 % after routing) | P6 563a146, R2c |
+| Setup at SS, 850 MHz | WNS 0 | -53.4 ps, 428 endpoints, TNS -6.36 ns | signoff slack, R2c 1d735b9 |
+| Hold at FF (and SS) | WNS 0 | -24.4 ps, 105 endpoints (SS: -9.3 ps, 2) | signoff slack, R2c 1d735b9 |
+| Port budgets, port-register skew | met | 2 west outputs miss by 8.6 ps; one port register 66.5 ps from the mean (58.8 allowed) | signoff slack, clocks, R2c |
+| Slew and capacitance | within limits | 167 pins over 320 ps at SS (worst 405 ps), one pin 1 % over its capacitance | signoff electrical, R2c |
+| Routing on M2 to M7, DRC, LVS | clean | 5,355 router-rule violations and 1,474 shorts on 5,681 left by the router; DRC 233 markers in 12 rules (80 of 400 windows); LVS 174 shorts | signoff routing, drc, lvs, R2c 1d735b9 |
+| Instances outside the approved list | 0 | 0 | `make compliance`, R2c |
+| SLVT share of logic cells | at most 35 % | 2.5 % | `make compliance`, R2c |
+| Static IR drop per rail | at most 3 % | VDD 1.43 %, VSS 1.71 % (10.8 mV) at SS, estimate | signoff ir, R2c 1d735b9 |
+| Power on the workload at SS | no limit; macros at 3.5 and 2.5 mW each | 132.1 mW, of which 114.5 mW macros (estimate) | signoff power, R2c 1d735b9 |
+| Gate simulation, equivalence, RTL match, structure, crossings, grid, macros | pass | pass | signoff, R2c 1d735b9 |
+| Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim` on R2c's final database |
 | No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, 72d020c |
-| Routing, DRC, LVS, antennas | clean | not reached; 5,681 router violations after the third detailed iteration | R2, 3f765d3 |
-| Static IR drop per rail, power | at most 3 % | not reached | needs the routed database |
+| Floorplan, pin sides, macros, chains, layers | pass | pass | `check_floorplan.py` on R2c's final database |
+
+The SRAM views are typical-only, so paths through the macros, their power
+and the IR drop are estimates.
 
 ## Closed and open
 
@@ -64,31 +75,35 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the scan shift
   simulation through every chain (Verilator), the four-state reset
   simulation (Icarus), the compliance report, and the floorplan and scan
-  check.
-- Floorplan, power grid, scan, placement and clock tree, with setup and
-  hold met at SS and FF on placement parasitics after the tree (C2). The
-  sign-off checks gatesim, size, equiv, rtl, structure and crossings pass on
-  the clock-tree database.
-- Global routing without overflow (G2).
+  check. All four pass on the routed database of R2c.
+- Floorplan, power grid, scan, placement, clock tree, global routing
+  without overflow, GDS, hand-off views (`make views`) and a whole
+  `signoff run`. Of its checks, lock, size, structure, placement, design,
+  bench, crossings, coverage, equiv, rtl, gatesim, grid, macros,
+  parasitics, corners, mutants, power, ir, constrained, exceptions, sdc and
+  goals pass on R2c.
 
 Open:
-- Detailed routing, fill, GDS, the hand-off views and a whole `signoff run`
-  in both modes are not reached yet, so slack on extracted parasitics,
-  slew, DRC, LVS, antennas, power and IR drop have no figures. The first
-  detailed iteration of R2 ended with 23,911 router violations, mostly
-  end-of-line keep-outs and shorts on M2 and M3 and spacing on M3 and M6.
-  `make signoff` has therefore not been run from a clean checkout.
-- On global-route parasitics the block misses setup by 47 ps and hold by
-  20.5 ps (G2). The last violations are to be fixed by a scripted ECO on
-  the routed database.
-- The scan chains of R2 are those of placement. The restitch step after the
-  tree (commit 58cb150) cut the scan inputs failing hold from 952 to 74 on
-  the C1 tree, but has not yet been through a routed run.
-- Hold repair takes 35 to 40 minutes after the tree, and detailed routing
-  over an hour on twelve threads with about 29 GB, so a whole pass takes
-  most of a working day on this machine.
-- CI took about 45 minutes in its last fresh-clone run, over the 20 minutes
-  that it aims at, and the reset and scan simulations now add a few more.
+- Detailed routing does not converge. After three iterations (130 minutes
+  on twelve threads, 32 GB) 5,681 violations were left, half of them shorts
+  and spacing on M3 against the landings of the rail via stacks, in the
+  crossbar spine between the bank rows (`runs/R2_first_routed_pass.rst`).
+  The routing, drc and lvs checks fail on that account. Run X1 showed that
+  the stacks also take about 40 % of the router's time. The IR drop of
+  1.71 % leaves room to thin the stacks; that and raised global-route
+  adjustments on M2 and M3 are the next changes, judged at global route.
+- Setup misses by 53.4 ps at SS and hold by 24.4 ps at FF on the router's
+  database, with 167 slew misses. The ECO stage (`flow/eco.tcl`) repairs
+  them on a clean routed database, and has not yet run on one.
+- One port register lies 66.5 ps from the mean clock arrival (58.8 ps
+  allowed), and two clock pins have 97 ps of slew at TT (60 ps allowed).
+- `make signoff` has not run from a clean checkout. On this machine the
+  stages take about 40 minutes for placement, an hour for the clock tree
+  and its repair, 45 minutes for global routing and repair and over two
+  hours for detailed routing, so a whole pass does not yet fit in one
+  working session.
+- CI took 46 minutes in its last run, over the 20 minutes that it aims at,
+  most of it in synthesis and timing-driven global placement.
 - One mutant survives: a constant bit of the tag-clear compare in
   `lsu_fill`, which moves one clear within the 128-cycle sweep after reset
   while the bit is neither set nor read. No test can see it at the ports.
