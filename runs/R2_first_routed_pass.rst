@@ -101,9 +101,9 @@ around them, and later iterations do not clear them.
 The following changes are to be judged at global route and in the first
 detailed iteration, ahead of the next whole pass:
 
-- Fewer or narrower rail stacks over the spine. The whole sign-off run of
-  R2c gives the IR drop that the present grid leaves, and so the margin
-  that can be traded.
+- Fewer rail stacks, over the spine at least. R2c left 1.71 % of drop, and
+  run X2 read 2.65 % with half the stacks over the whole core, against the
+  3 % limit.
 - Global-route adjustments of 0.65 on M2, 0.5 on M3, 0.3 on M4 and 0.15
   above. Judged at global route on the C2 database, they moved demand off
   M2 (-35 %) and M3 (-19 %) onto M5 to M7 without overflow, and the first

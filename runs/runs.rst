@@ -32,6 +32,7 @@ not exist. The record of each run is in the file named in its first column.
    ``X1_grid_and_router_time.rst``      3ef63b0  detail route   \-       \-       \-        \-        \-      \-
    ``R2_first_routed_pass.rst`` (R2b)   35d5614  detail route   \-       \-       \-        0         23,911  \-
    ``R2_first_routed_pass.rst`` (R2c)   1d735b9  sign-off       -53.4    -6.36    -24.4     0         5,681   20,781
+   ``X2_thinned_grid_ir.rst``           4c7b39b  sign-off (ir)  \-       \-       \-        \-        \-      \-
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -57,3 +58,5 @@ Notes on the table:
   its DRC count is the router's; the sign-off figures are in its record.
   ``runs/signoff.csv`` was written by that run's ``--record`` option, and
   ``runs/reports/`` holds its worst setup and hold paths.
+- X2 is R2c's final database with half the rail stacks, judged by the
+  power and ir checks alone.

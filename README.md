@@ -89,9 +89,10 @@ Open:
   and spacing on M3 against the landings of the rail via stacks, in the
   crossbar spine between the bank rows (`runs/R2_first_routed_pass.rst`).
   The routing, drc and lvs checks fail on that account. Run X1 showed that
-  the stacks also take about 40 % of the router's time. The IR drop of
-  1.71 % leaves room to thin the stacks; that and raised global-route
-  adjustments on M2 and M3 are the next changes, judged at global route.
+  the stacks also take about 40 % of the router's time, and run X2 read
+  2.65 % of drop with half of them (limit 3 %). Thinner stacks, at least
+  over the spine, and raised global-route adjustments on M2 and M3 are the
+  next changes, judged at global route.
 - Setup misses by 53.4 ps at SS and hold by 24.4 ps at FF on the router's
   database, with 167 slew misses. The ECO stage (`flow/eco.tcl`) repairs
   them on a clean routed database, and has not yet run on one.
