@@ -13,8 +13,8 @@ error registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows routed run R2c (6_final.def, ECO stage without repair,
-commit 1d735b9), drawn by `flow/picture.py`: the unit column at the west,
+The picture shows routed run R2c (its 6_final.def, ECO stage without
+repair), drawn by `flow/picture.py` of commit bf99306: the unit column at the west,
 the two tag macros of each pipe at the west end of each bank row, the 16
 banks in two rows, the crossbar spine between the rows, the flip-flops
 (green) among the standard cells (blue), and the M5 to M7 wires (violet).
@@ -51,7 +51,7 @@ The targets and the measured figures are listed below.
 | Hold at FF (and SS) | WNS 0 | -24.4 ps, 105 endpoints (SS: -9.3 ps, 2) | signoff slack, R2c 1d735b9 |
 | Port budgets, port-register skew | met | 2 west outputs miss by 8.6 ps; one port register 66.5 ps from the mean (58.8 allowed) | signoff slack, clocks, R2c |
 | Slew and capacitance | within limits | 167 pins over 320 ps at SS (worst 405 ps), one pin 1 % over its capacitance | signoff electrical, R2c |
-| Routing on M2 to M7, DRC, LVS | clean | 5,355 router-rule violations and 1,474 shorts on 5,681 left by the router; DRC 233 markers in 12 rules (80 of 400 windows); LVS 174 shorts | signoff routing, drc, lvs, R2c 1d735b9 |
+| Routing on M2 to M7, DRC, LVS | clean | the router left 5,681 markers; sign-off counts 5,355 rule violations and 1,474 shorts, DRC 233 markers in 12 rules (80 of 400 windows), LVS 174 shorts | signoff routing, drc, lvs, R2c 1d735b9 |
 | Instances outside the approved list | 0 | 0 | `make compliance`, R2c |
 | SLVT share of logic cells | at most 35 % | 2.5 % | `make compliance`, R2c |
 | Static IR drop per rail | at most 3 % | VDD 1.43 %, VSS 1.71 % (10.8 mV) at SS, estimate | signoff ir, R2c 1d735b9 |
