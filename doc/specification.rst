@@ -729,10 +729,10 @@ spare time of cycle 3. The last fallback is a seventh stage with
 
 The power grid is a mesh on M8 and M9, with stacked vias down to the M1 and
 M2 rails and to the macros' M4 power pins. Pairs of 0.288 um M7 straps every
-5.4 um carry the rails up to the mesh, because most of the static drop sits
-in the single-cut via stacks from the rails. They take about a tenth of the
-M7 tracks, which the signal routing does not need (M7 demand after global
-routing is 7 % of its resources). M8 straps are 2 um pairs every 6 um and
+10.8 um carry the rails up to the mesh. Most of the static drop sits in the
+single-cut via stacks from the rails, but each stack also blocks M3 to M6
+over the rail, and at 5.4 um the stacks took about 40 % of the detailed
+router's time. At 10.8 um the drop read 2.65 % against 1.43 % at 5.4 um. M8 straps are 2 um pairs every 6 um and
 M9 straps 4 um every 10 um. The M9 straps are the block's
 supply pins. For the drop check the supply is fed at points on the M9
 straps on a 50 um grid, which stand for the chip's bumps. Feeding the whole

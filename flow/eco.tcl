@@ -159,7 +159,7 @@ if {$::env(ECO_REPAIR) && ($free_setup < 0 || $free_hold < 0)} {
   set_thread_count $::env(THREADS)
   detailed_route \
     -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
     -verbose 1
 
   check_antennas -report_file $report_dir/antenna_eco.rpt

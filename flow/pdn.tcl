@@ -26,11 +26,12 @@ define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M7 takes the rails and the macro pins up to the mesh. Most of the static
-# drop sits in the single-cut stacks from the rails, so a pair of 0.288 um
-# straps repeats every 5.4 um. At twice that pitch an estimate with point
-# feeds 50 um apart read about 3% over the east bank row, against 2% here.
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
+# M7 takes the rails and the macro pins up to the mesh. Each strap drops
+# a via stack onto every rail it crosses, and those stacks block M3 to M6
+# where the router needs them most (runs X1 and X2). A pair of 0.288 um
+# straps every 10.8 um read 2.65 % of static drop, against 1.43 % at
+# 5.4 um, within the 3 % limit.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 
 # The mesh is sized for a 3% static drop over the bank rows (about
 # 5 W/mm2) with the supply fed at points 50 um apart. M8 straps are 2 um,

@@ -7,7 +7,10 @@ NETLIST   ?= $(BUILD)/synth/haast_lsu.v
 FUNC_SDC  ?= sdc/func.sdc
 DONT_USE  ?= $(BUILD)/cells/dont_use.txt
 ECO_REPAIR ?= 1
-DROUTE_END_ITER ?= 64
+
+# Three detailed-route iterations (0 to 2) keep a whole pass within one
+# working session while the router does not converge.
+DROUTE_END_ITER ?= 2
 
 OPENROAD  := openroad -no_splash -exit
 ODB_PY    := openroad -python -no_splash -exit
@@ -56,7 +59,7 @@ $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
 	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl flow/eco.tcl flow/picture.py \
-	  -- ECO_REPAIR=$(ECO_REPAIR)
+	  -- ECO_REPAIR=$(ECO_REPAIR) DROUTE_END_ITER=$(DROUTE_END_ITER)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(FLOW_DIR)/6_final.def flow/settings.tcl
@@ -122,7 +125,7 @@ $(FLOW_DIR)/6_2_routed.odb: $(FLOW_DIR)/detail_route.stamp
 # fill goes in after that.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/eco.stamp
 	$(call run,$(OPENROAD) flow/extract.tcl,$(FLOW_DIR)/6_3_extract.log)
-	$(call run,ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
+	$(call run,ECO_REPAIR=$(ECO_REPAIR) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
 
 # ----------------------------------------------------------------------
 # GDS
