@@ -28,7 +28,9 @@ because the rate up to that point is enough to compare them.
 =========
 
 The time from the start of the first iteration to its 10 % mark is given
-below. Pin access took 12 minutes in each run, whatever the grid.
+below. Pin access took 12 minutes in each of the first three runs. Variant
+v3 ran later, alone beside a synthesis job, and took 9.6 minutes for pin
+access.
 
 .. table:: Table 1. First-iteration rate against the grid, four threads
 
@@ -38,6 +40,7 @@ below. Pin access took 12 minutes in each run, whatever the grid.
    v0       as built (M7 pairs every 5.4 um from M2)     7.2
    v1       M1 and M2 rails only, no stack               4.1
    v2       platform's M5 and M6 straps, M7 every 10.8   8.4
+   v3       M7 pairs every 10.8 um from M2               4.4
    =======  ===========================================  ====================
 
 3 Conclusion
@@ -50,3 +53,12 @@ length (760 mm and about 800,000 vias). A sparser set of stacks would save
 part of the 40 % at the price of IR drop, so the grid is kept as it is
 until the whole sign-off run of R2 gives the drop that it leaves, against
 the 3 % limit.
+
+4 Thinned grid
+==============
+
+Run X2 then read 2.65 % of static drop with the M7 straps of each net every
+10.8 um, within the 3 % limit. Variant v3 routes that grid, with the macro
+grid as built, and reached 10 % of its first iteration in 4.4 minutes,
+close to the 4.1 minutes of rails alone. Commit 3cad472 took this grid into
+``flow/pdn.tcl``.

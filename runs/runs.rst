@@ -49,8 +49,9 @@ Notes on the table:
   not read.
 - R2 was stopped with the session in its fourth iteration. Its DRC count
   is the router's after its third iteration (iteration 2).
-- X1 was three one-iteration routes of the G2 database with different
-  supply grids, each stopped at 10 % of its first iteration.
+- X1 was four one-iteration routes of the G2 database with different
+  supply grids, each stopped at 10 % of its first iteration. Its fourth
+  variant (v3) ran at commit 3cad472.
 - R2b repeated R2 and was killed for lack of memory in iteration 1. Its
   DRC count is the router's after iteration 0.
 - R2c is the G2 database routed for three iterations and judged by a whole
