@@ -118,8 +118,12 @@ if {$::env(ECO_REPAIR) && ($free_setup < 0 || $free_hold < 0)} {
     set master([$inst getName]) [[$inst getMaster] getName]
   }
 
+  # Setup is repaired by sizing, Vt swap and pin swap alone. Buffer removal
+  # crashes on extracted parasitics (signal 11 in stitchTrees), buffering
+  # stops on a net whose global route misses pins (RSZ-0074), and cloning
+  # would move logic across the routed block.
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin
 
   # Only new and resized cells move: every cell that was there before
