@@ -33,6 +33,7 @@ not exist. The record of each run is in the file named in its first column.
    ``R2_first_routed_pass.rst`` (R2b)   35d5614  detail route   \-       \-       \-        0         23,911  \-
    ``R2_first_routed_pass.rst`` (R2c)   1d735b9  sign-off       -53.4    -6.36    -24.4     0         5,681   20,781
    ``X2_thinned_grid_ir.rst``           4c7b39b  sign-off (ir)  \-       \-       \-        \-        \-      \-
+   ``E1_eco_on_routed_database.rst``    f81efcb  ECO edits      +0.06    0.0      -6.3      \-        \-      \-
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -61,3 +62,6 @@ Notes on the table:
   ``runs/reports/`` holds its worst setup and hold paths.
 - X2 is R2c's final database with half the rail stacks, judged by the
   power and ir checks alone.
+- E1 is the ECO stage's edits on R2c's routed database. Its timing is on
+  R2c's extracted parasitics after the edits and before any rerouting,
+  and its route was stopped early in the first iteration.
