@@ -105,9 +105,95 @@ proc signal_nets {} {
 set hold_margin 5
 set edited 0
 
-# ECO_REPAIR = 0 writes the routed database as it is, with fill, so that
-# sign-off can start on it while an ECO round runs elsewhere.
-if {$::env(ECO_REPAIR) && ($free_setup < 0 || $free_hold < 0)} {
+# A cell's Vt flavours share one layout apart from the implant, so a swap
+# leaves every wire as it is.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} footprint
+  return $footprint
+}
+
+# ECO_REPAIR selects the edits. At 0 the routed database is written as it
+# is, with fill. At 1 setup is repaired by Vt swaps alone, which need no
+# routing. At 2 sizing, pin swaps and hold buffers follow, and the changed
+# nets are routed again, which costs as much as the detailed route itself
+# (run E1).
+set level $::env(ECO_REPAIR)
+
+if {$level == 1 && $free_setup < 0} {
+  set edited 1
+
+  proc connections {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    return $pins
+  }
+  foreach inst [$block getInsts] {
+    set master([$inst getName]) [[$inst getMaster] getName]
+    set pins([$inst getName]) [connections $inst]
+  }
+
+  # The global router follows every swap, and stops with signal 11 unless
+  # its incremental mode is open. The last-gasp phase sizes cells and
+  # swaps pins even with a sequence of Vt swaps alone, so it is left out.
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_last_gasp
+
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [[$inst getMaster] getName]
+    if {![info exists master($name)]} {
+      error "ECO: $name is new, and a swap-only round adds no cell"
+    }
+    if {[footprint $now] ne [footprint $master($name)]} {
+      error "ECO: $name went from $master($name) to $now, another layout"
+    }
+    if {[connections $inst] ne $pins($name)} {
+      error "ECO: the pins of $name changed nets"
+    }
+    if {$now ne $master($name)} {
+      lappend swapped $inst
+    }
+  }
+
+  # The swaps ignore hold, and a faster cell shortens every path through
+  # it. A swapped cell whose output misses hold goes back to its old
+  # flavour, until none is left.
+  set db [ord::get_db]
+  set reverted 0
+  set pass 0
+  set changed 1
+  while {$changed && $pass < 5} {
+    set changed 0
+    incr pass
+    foreach inst $swapped {
+      set name [$inst getName]
+      if {[[$inst getMaster] getName] eq $master($name)} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set pin [get_pins $name/[[$iterm getMTerm] getName]]
+          if {[get_property $pin slack_min] < $hold_margin} {
+            $inst swapMaster [$db findMaster $master($name)]
+            incr reverted
+            set changed 1
+            break
+          }
+        }
+      }
+    }
+  }
+  global_route -end_incremental -guide_file $flow_dir/route_eco.guide
+
+  puts "ECO: [llength $swapped] Vt swaps, $reverted of them undone for hold, no wire changed"
+
+} elseif {$level >= 2 && ($free_setup < 0 || $free_hold < 0)} {
   set edited 1
 
   foreach net [signal_nets] {
@@ -167,8 +253,9 @@ if {$::env(ECO_REPAIR) && ($free_setup < 0 || $free_hold < 0)} {
     -verbose 1
 
   check_antennas -report_file $report_dir/antenna_eco.rpt
+
 } else {
-  puts "ECO: nothing edited (ECO_REPAIR $::env(ECO_REPAIR))"
+  puts "ECO: nothing edited (ECO_REPAIR $level)"
 }
 
 # ----------------------------------------------------------------------
@@ -196,7 +283,8 @@ write_verilog $flow_dir/6_final.v
 # Reports after the ECO
 # ----------------------------------------------------------------------
 
-if {$edited} {
+# Vt swaps leave the wires and so the routed parasitics as they were.
+if {$edited && $level >= 2} {
   extract_both 6_3_eco_after
 }
 set_case_analysis 0 [get_ports scan_en]

@@ -6,6 +6,7 @@ FLOW_DIR  ?= $(BUILD)/flow
 NETLIST   ?= $(BUILD)/synth/haast_lsu.v
 FUNC_SDC  ?= sdc/func.sdc
 DONT_USE  ?= $(BUILD)/cells/dont_use.txt
+# ECO edits (flow/eco.tcl): 0 none, 1 Vt swaps, 2 sizing and hold buffers
 ECO_REPAIR ?= 1
 
 # Three detailed-route iterations (0 to 2) keep a whole pass within one

@@ -176,9 +176,15 @@ and runs outside CI. Other targets:
 | `make check-floorplan` | floorplan, pin-side, macro and scan-chain check of the placed design |
 
 The ECO stage (`flow/eco.tcl`) times the routed database on extracted
-parasitics at SS and FF. Where setup or hold still miss, it repairs them
-with every other cell locked, routes the changed nets again, and then adds
-fill and writes `6_final.odb`. `ECO_REPAIR=0` skips the edits.
+parasitics at SS and FF, edits it where setup or hold still miss, and then
+adds fill and writes `6_final.odb`. `ECO_REPAIR` selects the edits, as
+listed below.
+
+| `ECO_REPAIR` | Edits |
+|---|---|
+| 0 | none |
+| 1 (default) | setup repaired by Vt swaps alone, which change no wire |
+| 2 | setup by sizing, Vt swap and pin swap, hold by buffers, with every other cell locked; the changed nets are routed again, which costs a whole detailed route (run E1) |
 
 A stage reruns when the content of its inputs changes, not their dates.
 `build/` may be a link to a cache folder; everything in it is rebuilt from
