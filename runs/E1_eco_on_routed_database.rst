@@ -69,10 +69,49 @@ much as the detailed route itself. The run was stopped there, because
 run R3's detailed route was about to start and the two together would
 have come near the machine's memory.
 
-4 Open
+4 Vt swaps alone
+================
+
+Since a changed net costs a whole detailed route, commit 2238526 made Vt
+swaps the default edit (``ECO_REPAIR=1``). The flavours of an ASAP7 cell
+share one layout apart from the Vt implant, so a swap changes no wire and
+the routed parasitics stay valid. Three more rounds ran on R2c's database
+on three threads, each in about 11 minutes with no routing.
+
+The first round ran ``repair_timing -sequence vt_swap``. Its last-gasp
+phase still sized three cells up and swapped the pins of ten, and the
+stage's own check stopped it::
+
+    Error: eco.tcl, 214 ECO: _71870_ went from OR3x1_ASAP7_75t_L to
+    OR3x2_ASAP7_75t_SL, another layout
+
+With last gasp and pin swaps left out, the second round kept every swap,
+and hold at FF fell from -24.4 ps to -51.7 ps, on the path from L0 entry
+6's data field to bank w2 c0's write data, which three swapped cells had
+made faster. The third round undoes each swap whose output then misses
+hold by the ECO margin (5 ps), and its figures are listed below, on R2c's
+extracted parasitics.
+
+.. table:: Table 2. Vt-swap rounds on R2c's routed database
+
+   ==========================  ===================  =======================
+   Item                        Before               After the third round
+   ==========================  ===================  =======================
+   Setup WNS at SS             -53.4 ps             -32.2 ps
+   Setup TNS at SS             -6.40 ns             -0.24 ns
+   Setup failing endpoints     433                  11
+   Hold WNS at FF              -24.4 ps             -24.4 ps
+   Vt swaps kept, undone       \-                   281, 2
+   Nets routed again           \-                   0
+   ==========================  ===================  =======================
+
+The worst setup path left ends at ``u_issue.named[3]``, and the remaining
+11 endpoints need sizing, which changes the layout.
+
+5 Open
 ======
 
-The routed figures of an ECO round, and whether its route ends cleaner or
-dirtier than the one it replaces, were not measured here. Run R3 gives
+The routed figures of a round at ``ECO_REPAIR=2``, and whether its route
+ends cleaner or dirtier than the one it replaces, were not measured here. Run R3 gives
 them on its own database. The remaining hold misses at FF end on the data
 banks' write-data pins, whose view is typical-only.

@@ -34,6 +34,7 @@ not exist. The record of each run is in the file named in its first column.
    ``R2_first_routed_pass.rst`` (R2c)   1d735b9  sign-off       -53.4    -6.36    -24.4     0         5,681   20,781
    ``X2_thinned_grid_ir.rst``           4c7b39b  sign-off (ir)  \-       \-       \-        \-        \-      \-
    ``E1_eco_on_routed_database.rst``    f81efcb  ECO edits      +0.06    0.0      -6.3      \-        \-      \-
+   ``E1_eco_on_routed_database.rst``    2238526  ECO Vt swaps   -32.2    -0.24    -24.4     \-        \-      20,781
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -63,5 +64,7 @@ Notes on the table:
 - X2 is R2c's final database with half the rail stacks, judged by the
   power and ir checks alone.
 - E1 is the ECO stage's edits on R2c's routed database. Its timing is on
-  R2c's extracted parasitics after the edits and before any rerouting,
-  and its route was stopped early in the first iteration.
+  R2c's extracted parasitics after the edits and before any rerouting.
+  The first row is the round with sizing and hold buffers, whose route was
+  stopped early in the first iteration; the second is the round of Vt
+  swaps alone, which changes no wire.
