@@ -119,79 +119,136 @@ proc footprint {master_name} {
 # (run E1).
 set level $::env(ECO_REPAIR)
 
-if {$level == 1 && $free_setup < 0} {
-  set edited 1
+set swap_file $flow_dir/eco_swaps.txt
 
-  proc connections {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend pins [[$iterm getMTerm] getName] [$net getName]
-      }
-    }
-    return $pins
-  }
-  foreach inst [$block getInsts] {
-    set master([$inst getName]) [[$inst getMaster] getName]
-    set pins([$inst getName]) [connections $inst]
-  }
+# The resizer removes the wires of every net on a cell that it swaps, so
+# the swaps are chosen in a session of their own (ECO_STEP swaps) and set
+# on a fresh copy of the routed database (ECO_STEP final), where a plain
+# change of master keeps them.
+if {$::env(ECO_STEP) eq "swaps"} {
+  set swaps {}
 
-  # The global router follows every swap, and stops with signal 11 unless
-  # its incremental mode is open. The last-gasp phase sizes cells and
-  # swaps pins even with a sequence of Vt swaps alone, so it is left out.
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_last_gasp
-
-  set swapped {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [[$inst getMaster] getName]
-    if {![info exists master($name)]} {
-      error "ECO: $name is new, and a swap-only round adds no cell"
-    }
-    if {[footprint $now] ne [footprint $master($name)]} {
-      error "ECO: $name went from $master($name) to $now, another layout"
-    }
-    if {[connections $inst] ne $pins($name)} {
-      error "ECO: the pins of $name changed nets"
-    }
-    if {$now ne $master($name)} {
-      lappend swapped $inst
-    }
-  }
-
-  # The swaps ignore hold, and a faster cell shortens every path through
-  # it. A swapped cell whose output misses hold goes back to its old
-  # flavour, until none is left.
-  set db [ord::get_db]
-  set reverted 0
-  set pass 0
-  set changed 1
-  while {$changed && $pass < 5} {
-    set changed 0
-    incr pass
-    foreach inst $swapped {
-      set name [$inst getName]
-      if {[[$inst getMaster] getName] eq $master($name)} {
-        continue
-      }
+  if {$level == 1 && $free_setup < 0} {
+    proc connections {inst} {
+      set pins {}
       foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set pin [get_pins $name/[[$iterm getMTerm] getName]]
-          if {[get_property $pin slack_min] < $hold_margin} {
-            $inst swapMaster [$db findMaster $master($name)]
-            incr reverted
-            set changed 1
-            break
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+      }
+      return $pins
+    }
+    foreach inst [$block getInsts] {
+      set master([$inst getName]) [[$inst getMaster] getName]
+      set pins([$inst getName]) [connections $inst]
+    }
+
+    # The global router follows every swap and stops with signal 11
+    # outside its incremental mode. The last-gasp phase sizes cells and
+    # swaps pins even with a sequence of Vt swaps alone, so it is left out.
+    global_route -start_incremental
+    repair_timing -setup -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_last_gasp
+
+    set swapped {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set now [[$inst getMaster] getName]
+      if {![info exists master($name)]} {
+        error "ECO: $name is new, and a swap-only round adds no cell"
+      }
+      if {[footprint $now] ne [footprint $master($name)]} {
+        error "ECO: $name went from $master($name) to $now, another layout"
+      }
+      if {[connections $inst] ne $pins($name)} {
+        error "ECO: the pins of $name changed nets"
+      }
+      if {$now ne $master($name)} {
+        lappend swapped $inst
+      }
+    }
+
+    # The swaps ignore hold, and a faster cell shortens every path through
+    # it. A swapped cell whose output misses hold goes back to its old
+    # flavour, until none is left.
+    set db [ord::get_db]
+    set reverted 0
+    set pass 0
+    set changed 1
+    while {$changed && $pass < 5} {
+      set changed 0
+      incr pass
+      foreach inst $swapped {
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] eq $master($name)} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [get_pins $name/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slack_min] < $hold_margin} {
+              $inst swapMaster [$db findMaster $master($name)]
+              incr reverted
+              set changed 1
+              break
+            }
           }
         }
       }
     }
-  }
-  global_route -end_incremental -guide_file $flow_dir/route_eco.guide
 
-  puts "ECO: [llength $swapped] Vt swaps, $reverted of them undone for hold, no wire changed"
+    foreach inst $swapped {
+      set now [[$inst getMaster] getName]
+      if {$now ne $master([$inst getName])} {
+        lappend swaps "[$inst getName] $now"
+      }
+    }
+    puts "ECO: [llength $swapped] Vt swaps, $reverted of them undone for hold"
+  }
+
+  set stream [open $swap_file w]
+  puts -nonewline $stream [join $swaps \n]
+  close $stream
+  puts "ECO: [llength $swaps] swaps written to $swap_file"
+  exit
+}
+
+set stream [open $swap_file r]
+set swaps [split [string trim [read $stream]] \n]
+close $stream
+
+if {[llength $swaps]} {
+  set edited 1
+
+  set routed {}
+  foreach net [signal_nets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend routed $net
+    }
+  }
+
+  global_route -start_incremental
+  set db [ord::get_db]
+  foreach swap $swaps {
+    lassign $swap name new_master
+    set inst [$block findInst $name]
+    if {[footprint [[$inst getMaster] getName]] ne [footprint $new_master]} {
+      error "ECO: $name is [[$inst getMaster] getName], not a flavour of $new_master"
+    }
+    $inst swapMaster [$db findMaster $new_master]
+  }
+
+  set lost 0
+  foreach net $routed {
+    if {[$net getWire] eq "NULL"} {
+      incr lost
+    }
+  }
+  if {$lost} {
+    error "ECO: $lost nets lost their wires in a swap-only round"
+  }
+  puts "ECO: [llength $swaps] Vt swaps set, no wire changed"
+  lassign [slack_summary "swapped, scan_en free"] free_setup free_hold
 
 } elseif {$level >= 2 && ($free_setup < 0 || $free_hold < 0)} {
   set edited 1

@@ -126,7 +126,8 @@ $(FLOW_DIR)/6_2_routed.odb: $(FLOW_DIR)/detail_route.stamp
 # fill goes in after that.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/eco.stamp
 	$(call run,$(OPENROAD) flow/extract.tcl,$(FLOW_DIR)/6_3_extract.log)
-	$(call run,ECO_REPAIR=$(ECO_REPAIR) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
+	$(call run,ECO_STEP=swaps ECO_REPAIR=$(ECO_REPAIR) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco_swaps.log)
+	$(call run,ECO_STEP=final ECO_REPAIR=$(ECO_REPAIR) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
 
 # ----------------------------------------------------------------------
 # GDS
