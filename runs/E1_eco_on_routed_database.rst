@@ -108,10 +108,19 @@ extracted parasitics.
 The worst setup path left ends at ``u_issue.named[3]``, and the remaining
 11 endpoints need sizing, which changes the layout.
 
+Run R3 later showed that the resizer's cell replacement removes the
+routing of every net on a swapped cell, so the database that the third
+round would write had 765 nets without wires, and the row "Nets routed
+again" holds for the swaps themselves, not for that database. Which
+parasitics the timer then used on those nets was not checked, so the
+figures above are the timer's in that session and were not confirmed by a
+sign-off run. The stage now applies the chosen swaps with OpenDB in a
+second session (``runs/R3_release_pass.rst``, section 5).
+
 5 Open
 ======
 
 The routed figures of a round at ``ECO_REPAIR=2``, and whether its route
-ends cleaner or dirtier than the one it replaces, were not measured here. Run R3 gives
-them on its own database. The remaining hold misses at FF end on the data
+ends cleaner or dirtier than the one it replaces, were not measured. Runs R3
+and R4 ran the stage at its default level of Vt swaps alone. The remaining hold misses at FF end on the data
 banks' write-data pins, whose view is typical-only.
