@@ -35,6 +35,7 @@ not exist. The record of each run is in the file named in its first column.
    ``X2_thinned_grid_ir.rst``           4c7b39b  sign-off (ir)  \-       \-       \-        \-        \-      \-
    ``E1_eco_on_routed_database.rst``    f81efcb  ECO edits      +0.06    0.0      -6.3      \-        \-      \-
    ``E1_eco_on_routed_database.rst``    2238526  ECO Vt swaps   -32.2    -0.24    -24.4     \-        \-      20,781
+   ``R3_release_pass.rst`` (R3)         3cad472  sign-off       -5.6     \-       -55.5     0         3,225   20,482
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -68,3 +69,9 @@ Notes on the table:
   The first row is the round with sizing and hold buffers, whose route was
   stopped early in the first iteration; the second is the round of Vt
   swaps alone, which changes no wire.
+- R3 is the first ``make signoff`` from a clean checkout, with the ECO
+  stage of commit 2238526. Its ECO stage left 813 nets without wires, so
+  its sign-off timing (worst setup -5.6 ps on a west output, hold -55.5 ps
+  at FF) is optimistic for setup and stands only as a record. Its TNS was
+  not kept. Its DRC count is the router's after iteration 2, and its area
+  is the one after global-route repair.
