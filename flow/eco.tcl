@@ -1,14 +1,6 @@
 # ----------------------------------------------------------------------
 # eco.tcl  Timing ECO on the routed database, fill and final database
 # ----------------------------------------------------------------------
-#
-# Reads the detailed-routed database, extracts its parasitics and times
-# it at SS and FF. Where setup or hold misses remain, repair_timing edits
-# the netlist, the edited cells are legalised with every other cell
-# locked, the wires of each net whose pins changed or moved are removed,
-# and those nets are routed again globally and in detail. Fill goes in
-# last, and the final database, DEF and netlist are written before any
-# later extraction.
 
 source flow/settings.tcl
 
@@ -126,28 +118,33 @@ set swap_file $flow_dir/eco_swaps.txt
 # on a fresh copy of the routed database (ECO_STEP final), where a plain
 # change of master keeps them.
 if {$::env(ECO_STEP) eq "swaps"} {
-  set swaps {}
-
-  if {$level == 1 && $free_setup < 0} {
-    proc connections {inst} {
-      set pins {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          lappend pins [[$iterm getMTerm] getName] [$net getName]
-        }
+  proc connections {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
       }
-      return $pins
     }
-    foreach inst [$block getInsts] {
-      set master([$inst getName]) [[$inst getMaster] getName]
-      set pins([$inst getName]) [connections $inst]
-    }
+    return $pins
+  }
+  foreach inst [$block getInsts] {
+    set master([$inst getName]) [[$inst getMaster] getName]
+    set pins([$inst getName]) [connections $inst]
+  }
+  set db [ord::get_db]
 
-    # The global router follows every swap and stops with signal 11
-    # outside its incremental mode. The last-gasp phase sizes cells and
-    # swaps pins even with a sequence of Vt swaps alone, so it is left out.
-    global_route -start_incremental
+  # The global router follows every swap and stops with signal 11
+  # outside its incremental mode.
+  global_route -start_incremental
+
+  # A change of master drops the parasitics of the cell's nets from the
+  # timer, although the wires stay. The routed SPEF is read again after
+  # each round of swaps.
+  if {$level == 1 && $free_setup < 0} {
+
+    # The last-gasp phase sizes cells and swaps pins even with a sequence
+    # of Vt swaps alone, so it is left out.
     repair_timing -setup -repair_tns 100 -sequence vt_swap -skip_pin_swap -skip_last_gasp
 
     set swapped {}
@@ -167,11 +164,11 @@ if {$::env(ECO_STEP) eq "swaps"} {
         lappend swapped $inst
       }
     }
+    read_both $flow_dir/6_2_routed.spef
 
     # The swaps ignore hold, and a faster cell shortens every path through
     # it. A swapped cell whose output misses hold goes back to its old
     # flavour, until none is left.
-    set db [ord::get_db]
     set reverted 0
     set pass 0
     set changed 1
@@ -195,24 +192,82 @@ if {$::env(ECO_STEP) eq "swaps"} {
           }
         }
       }
+      read_both $flow_dir/6_2_routed.spef
     }
-
-    foreach inst $swapped {
-      set now [[$inst getMaster] getName]
-      if {$now ne $master([$inst getName])} {
-        lappend swaps "[$inst getName] $now"
-      }
-    }
-    puts "ECO: [llength $swapped] Vt swaps, $reverted of them undone for hold"
+    puts "ECO: [llength $swapped] Vt swaps for setup, $reverted of them undone for hold"
   }
 
+  # ----------------------------------------------------------------------
+  # Hold by slower flavours
+  # ----------------------------------------------------------------------
+
+  # Each hold miss takes one cell of its data path a step slower (SLVT to
+  # LVT, LVT to RVT), the one with the most setup slack at its output, as
+  # long as that slack stays above the setup keep. A round ends with the
+  # parasitics read again.
+  set setup_keep 30
+  set slower {SL L L R}
+  set slowed 0
+  set round 0
+  while {$level == 1 && $round < 12} {
+    incr round
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set taken {}
+    foreach path_end $ends {
+      set start [get_property $path_end startpoint]
+      set best ""
+      set best_slack $setup_keep
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          set inst [[sta::sta_to_db_pin $pin] getInst]
+          set name [$inst getName]
+          set now  [[$inst getMaster] getName]
+          if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $now -> base flavour] && $name ni $taken} {
+            set setup_slack [get_property $pin slack_max]
+            if {$setup_slack > $best_slack} {
+              set best [list $inst ${base}_ASAP7_75t_[dict get $slower $flavour]]
+              set best_slack $setup_slack
+            }
+          }
+        }
+        if {$pin eq $start} {
+          break
+        }
+      }
+      if {$best ne ""} {
+        lassign $best inst new_master
+        $inst swapMaster [$db findMaster $new_master]
+        lappend taken [$inst getName]
+      }
+    }
+    read_both $flow_dir/6_2_routed.spef
+    incr slowed [llength $taken]
+    puts "ECO: hold round $round, [llength $ends] endpoints under 0 ps, [llength $taken] cells slowed"
+    if {[llength $taken] == 0} {
+      break
+    }
+  }
+  lassign [slack_summary "swaps chosen, scan_en free"] free_setup free_hold
+
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set now [[$inst getMaster] getName]
+    if {$now ne $master([$inst getName])} {
+      lappend swaps [list [$inst getName] $now]
+    }
+  }
   set stream [open $swap_file w]
   puts -nonewline $stream [join $swaps \n]
   close $stream
-  puts "ECO: [llength $swaps] swaps written to $swap_file"
+  puts "ECO: [llength $swaps] swaps written to $swap_file, $slowed of them slower for hold"
   exit
 }
 
+# Each line is a Tcl list, so that the escaped brackets of a flat
+# instance name survive.
 set stream [open $swap_file r]
 set swaps [split [string trim [read $stream]] \n]
 close $stream
@@ -248,6 +303,7 @@ if {[llength $swaps]} {
     error "ECO: $lost nets lost their wires in a swap-only round"
   }
   puts "ECO: [llength $swaps] Vt swaps set, no wire changed"
+  read_both $flow_dir/6_2_routed.spef
   lassign [slack_summary "swapped, scan_en free"] free_setup free_hold
 
 } elseif {$level >= 2 && ($free_setup < 0 || $free_hold < 0)} {
