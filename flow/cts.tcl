@@ -49,7 +49,10 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # BUFx12 in LVT drives the whole tree, with BUFx24 at the root. Clock
 # wires are estimated and routed on M5 to M7, where the resistance per
-# micron is about a third of the lower layers'.
+# micron is about a third of the lower layers'. The root nets get no
+# non-default rule, because with one the incremental global route after
+# repair stopped on an edge whose usage had wrapped below zero (GRT-0228,
+# usage 65535).
 set clock_buffer BUFx12_ASAP7_75t_L
 set root_buffer  BUFx24_ASAP7_75t_L
 
@@ -58,16 +61,19 @@ clock_tree_synthesis \
   -root_buf $root_buffer \
   -sink_clustering_enable \
   -balance_levels \
-  -apply_ndr root_only \
+  -apply_ndr none \
   -dont_use_dummy_load
 
 # ----------------------------------------------------------------------
-# SRAM clock pins back on register leaves
+# SRAM clock buffers
 # ----------------------------------------------------------------------
 
-# A leaf net drives flip-flop clock pins. The search passes through tree
-# buffers but not through clock gates, so each SRAM takes a leaf of the
-# ungated clock, the one whose buffer lies nearest to its clock pin.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from
+# the net that drives the nearest register leaf buffer, so that it sits at
+# the leaf level of the register tree. Hung on a leaf itself, two macros
+# loaded one leaf with 15 um of wire, and a flip-flop on it saw 69 ps of
+# clock slew at TT (run R3). The search passes through tree buffers but
+# not through clock gates, so each SRAM takes the ungated clock.
 proc leaf_nets {net} {
   set leaves {}
   set has_flop 0
@@ -93,11 +99,12 @@ proc leaf_nets {net} {
 }
 
 set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
 foreach entry $sram_pins {
   lassign $entry pin net_name
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best_net  ""
-  set best_dist 1e30
+  set best_buffer ""
+  set best_dist   1e30
   foreach leaf [leaf_nets [$block findNet $net_name]] {
     set driver [$leaf getFirstOutput]
     if {$driver eq "NULL"} {
@@ -106,17 +113,37 @@ foreach entry $sram_pins {
     lassign [[$driver getInst] getLocation] x y
     set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$dist < $best_dist} {
-      set best_dist $dist
-      set best_net  $leaf
+      set best_dist   $dist
+      set best_buffer [$driver getInst]
     }
   }
-  if {$best_net eq ""} {
-    error "no leaf of $net_name for [[$pin getInst] getName]"
+  set macro [$pin getInst]
+  if {$best_buffer eq ""} {
+    error "no leaf of $net_name for [$macro getName]"
   }
-  $pin connect $best_net
-  puts [format "%-28s on %-32s %6.1f um from its buffer" \
-    [[$pin getInst] getName] [$best_net getName] [expr {$best_dist / 1000.0}]]
+  set feed [[$best_buffer findITerm A] getNet]
+
+  # The buffer goes just outside the macro edge that holds the pin.
+  # Detailed placement moves it onto the nearest free site.
+  set base   [string map {. _ \\ "" [ "" ] ""} [$macro getName]]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$base]
+  set net    [odb::dbNet_create $block clknet_sram_$base]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$macro getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 3000}]
+  } else {
+    set x [expr {[$box xMax] + 1000}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%-28s fed from %-32s %6.1f um from its leaf buffer" \
+    [$macro getName] [$feed getName] [expr {$best_dist / 1000.0}]]
 }
+global_connect
 
 detailed_placement
 write_db $flow_dir/5_1_tree.odb
