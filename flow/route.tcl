@@ -8,7 +8,8 @@ set flow_dir   $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-if {$::env(ROUTE_STEP) eq "global"} {
+set step $::env(ROUTE_STEP)
+if {$step eq "global"} {
   read_db $flow_dir/5_cts.odb
 } else {
   read_db $flow_dir/6_1_global.odb
@@ -22,13 +23,16 @@ read_sdc $::env(FUNC_SDC)
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# M2 carries the cell pin access and M3 the short hops between rows, so
-# both keep more room than the upper layers.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+# M2 carries the cell pin access and M3 the short hops between rows. In
+# run R3 they were 42 to 46 % used at global route against 5 % on M7, and
+# detailed routing left its M3 shorts where M3 was busiest, so the lower
+# layers keep more room and the upper ones less.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.10
 
-if {$::env(ROUTE_STEP) eq "global"} {
+if {$step eq "global"} {
 
   # ----------------------------------------------------------------------
   # Global route
@@ -51,11 +55,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Global routing makes the wires longer than the placement estimate.
   # Repair runs with those parasitics and the changed nets are routed
-  # again incrementally.
+  # again incrementally. Detailed routing lengthens some wires again,
+  # which left 33 pins over the slew limit at SS in run R3, so the slew
+  # and load limits keep a margin here.
   unset_case_analysis [get_ports scan_en]
 
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10
   detailed_placement
@@ -83,6 +89,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
     -fields {slew cap input_pins fanout} -digits 3 > $report_dir/global_hold.rpt
   report_wns -digits 3
   report_tns -digits 3
+  report_worst_slack -min -digits 3
+  unset_case_analysis [get_ports scan_en]
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
