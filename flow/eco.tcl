@@ -17,9 +17,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.10
 
 set block [ord::get_db_block]
 
@@ -201,31 +202,47 @@ if {$::env(ECO_STEP) eq "swaps"} {
   # Hold by slower flavours
   # ----------------------------------------------------------------------
 
-  # Each hold miss takes one cell of its data path a step slower (SLVT to
-  # LVT, LVT to RVT), the one with the most setup slack at its output, as
-  # long as that slack stays above the setup keep. A round ends with the
-  # parasitics read again.
-  set setup_keep 30
+  # Each endpoint under the hold target takes one cell of its data path a
+  # step slower (SLVT to LVT, LVT to RVT), the one with the most setup
+  # slack at its output, as long as that slack stays above the setup keep.
+  # Sign-off read hold on run R4's input-port paths up to 6.2 ps worse
+  # than this stage did, so the target is 10 ps.
+  set hold_target 10
+  set setup_keep  30
   set slower {SL L L R}
   set slowed 0
   set round 0
   while {$level == 1 && $round < 12} {
     incr round
-    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+    set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 2000 -endpoint_path_count 1]
     if {[llength $ends] == 0} {
       break
     }
-    set taken {}
+    # The data pins of each path are read before any slack query, which
+    # would leave the found paths stale.
+    set paths {}
     foreach path_end $ends {
       set start [get_property $path_end startpoint]
+      set path_pins {}
+      foreach pin [[$path_end path] pins] {
+        lappend path_pins $pin
+        if {$pin eq $start} {
+          break
+        }
+      }
+      lappend paths $path_pins
+    }
+
+    set taken {}
+    foreach path_pins $paths {
       set best ""
       set best_slack $setup_keep
-      foreach pin [[$path_end path] pins] {
+      foreach pin $path_pins {
         if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
           set inst [[sta::sta_to_db_pin $pin] getInst]
           set name [$inst getName]
           set now  [[$inst getMaster] getName]
-          if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $now -> base flavour] && $name ni $taken} {
+          if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $now -> base flavour] && ![dict exists $taken $name]} {
             set setup_slack [get_property $pin slack_max]
             if {$setup_slack > $best_slack} {
               set best [list $inst ${base}_ASAP7_75t_[dict get $slower $flavour]]
@@ -233,20 +250,23 @@ if {$::env(ECO_STEP) eq "swaps"} {
             }
           }
         }
-        if {$pin eq $start} {
-          break
-        }
       }
       if {$best ne ""} {
         lassign $best inst new_master
-        $inst swapMaster [$db findMaster $new_master]
-        lappend taken [$inst getName]
+        dict set taken [$inst getName] [list $inst $new_master]
       }
     }
+
+    # The cells are swapped once every path of the round has chosen, since
+    # each swap makes the next slack query time the block again.
+    dict for {name choice} $taken {
+      lassign $choice inst new_master
+      $inst swapMaster [$db findMaster $new_master]
+    }
     read_both $flow_dir/6_2_routed.spef
-    incr slowed [llength $taken]
-    puts "ECO: hold round $round, [llength $ends] endpoints under 0 ps, [llength $taken] cells slowed"
-    if {[llength $taken] == 0} {
+    incr slowed [dict size $taken]
+    puts "ECO: hold round $round, [llength $ends] endpoints under $hold_target ps, [dict size $taken] cells slowed"
+    if {[dict size $taken] == 0} {
       break
     }
   }
