@@ -30,7 +30,7 @@ min, and its stages are listed below.
    Detailed route              111         3,225 router markers after iteration 2
    Extraction and ECO          6           290 Vt swaps, see section 3
    GDS, views                  4           pass
-   ``signoff run``, own checks 36          SIGNOFF FAIL, own checks pass
+   Sign-off and own checks     36          SIGNOFF FAIL, own checks pass
    ==========================  ==========  ===========================================
 
 2 Detailed route

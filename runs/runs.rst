@@ -36,6 +36,9 @@ not exist. The record of each run is in the file named in its first column.
    ``E1_eco_on_routed_database.rst``    f81efcb  ECO edits      +0.06    0.0      -6.3      \-        \-      \-
    ``E1_eco_on_routed_database.rst``    2238526  ECO Vt swaps   -32.2    -0.24    -24.4     \-        \-      20,781
    ``R3_release_pass.rst`` (R3)         3cad472  sign-off       -5.6     \-       -55.5     0         3,225   20,482
+   ``R4_release_pass.rst`` (R4)         dbb490a  sign-off       -16.5    -0.104   -6.2      0         3,225   20,482
+   C5 (in ``R4_release_pass.rst``)      4992f35  clock tree     -147.4   -24.8    -75.7     \-        \-      \-
+   G5 (in ``R4_release_pass.rst``)      fbc8c6a  detail route   -44.6    -1.59    -2.9      0         15,092  20,529
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -75,3 +78,16 @@ Notes on the table:
   at FF) is optimistic for setup and stands only as a record. Its TNS was
   not kept. Its DRC count is the router's after iteration 2, and its area
   is the one after global-route repair.
+- R4 is ``make signoff`` from a clean checkout of dbb490a. Its ECO stage
+  stopped on a bracketed instance name and was run again at 3899ebb in the
+  same build folder. Its timing and hold are sign-off's, its DRC count is
+  the router's after iteration 2, and its area is the one after the ECO.
+- C5 is R4's placed database through the clock-tree step alone, with a
+  clock buffer for each SRAM. Its timing is before repair, on placement
+  parasitics with propagated clocks; R4's tree step read -147.4 ps, TNS
+  -20.7 ns and hold -81.6 ps.
+- G5 is R4's clock-tree database, without the root non-default rule, routed
+  globally with the raised M2 to M4 adjustments and repaired with slew and
+  load margins; its timing is the global-route estimate after repair. Its
+  detailed route was stopped after iteration 0, so its DRC count compares
+  with R4's 18,865 after that iteration.
