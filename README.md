@@ -13,53 +13,56 @@ error registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows routed run R2c (its 6_final.def, ECO stage without
-repair), drawn by `flow/picture.py` of commit bf99306: the unit column at the west,
-the two tag macros of each pipe at the west end of each bank row, the 16
-banks in two rows, the crossbar spine between the rows, the flip-flops
-(green) among the standard cells (blue), and the M5 to M7 wires (violet).
+The picture shows run R4's final database (`6_final.def`), drawn by
+`flow/picture.py` in R4's ECO stage: the unit column at the west, the two
+tag macros of each pipe at the west end of each bank row, the 16 banks in
+two rows, the crossbar spine between the rows, the flip-flops (green) among
+the standard cells (blue), and the M5 to M7 wires (violet).
 
 ## Status
 
-The block is **not signed off**. The first full pass has reached GDS and a
-whole `signoff run` in both modes (run R2c, verdict SIGNOFF FAIL: 22 checks
-pass, and routing, drc, lvs, slack, clocks and electrical fail). Detailed
-routing did not converge: it was bounded at its third iteration with 5,681
-router violations, mostly M3 shorts to the rail via stacks in the crossbar
-spine, so the routed database is not clean and the ECO stage's repair was
-not run on it. Every miss stands in `signoff/pending` with its figure.
-`make signoff` has not yet run from a clean checkout; R2c was built stage by
-stage from the same scripts. Flat timing across a hierarchy does not apply,
-because the block is flat.
+The block is **not signed off**. `make signoff` has run from a clean
+checkout to GDS and a whole `signoff run` in both modes: run R4, commit
+dbb490a, with its ECO stage run again at 3899ebb after it stopped on a
+bracketed instance name. The verdict is SIGNOFF FAIL: 22 checks pass,
+slack, clocks, electrical and record fail, and routing, drc and lvs stay
+open. Detailed routing does not converge: it is bounded at its third
+iteration and leaves 3,225 router markers, most of them M3 shorts against
+the rail via stacks, which sign-off counts as 746 shorts, 149 DRC markers
+and 131 LVS shorts. Timing misses by 16.5 ps of setup at SS and 6.2 ps of
+hold at FF. Every miss stands in `signoff/pending` with its figure. Flat
+timing across a hierarchy does not apply, because the block is flat.
 
-Every figure below names the run that made it; the runs are recorded in
-`runs/`, and `runs/runs.rst` holds the table of runs. The sign-off figures
-are those of `signoff run` on R2c at commit 1d735b9 (`runs/signoff.csv`).
+Every figure below names the run that made it. The runs are recorded in
+`runs/`, and `runs/runs.rst` holds the table of runs. Unless a row says
+otherwise, the figures are those of `signoff run` on R4 (commits dbb490a
+and 3899ebb).
 
 The targets and the measured figures are listed below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput | 1000 operations per 1000 cycles | 1000 | signoff bench (`workload`), R2c 1d735b9 |
-| Load hit, operand go to write-port request | at most 8 cycles | 4 | signoff bench (`latency`), R2c 1d735b9 |
-| Bench and gate simulation items | all pass | 15 of 15, 22 of 22 | signoff bench, gatesim, R2c 1d735b9 |
-| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, R2c 1d735b9 |
-| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, R2c 1d735b9 |
-| Placed cells without fill and taps | about 50,000 | 63,443 (42,469 synthesized logic cells) | R2c 1d735b9 |
-| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 (58.5 % after routing) | P6 563a146, R2c |
-| Setup at SS, 850 MHz | WNS 0 | -53.4 ps, 428 endpoints, TNS -6.36 ns | signoff slack, R2c 1d735b9 |
-| Hold at FF (and SS) | WNS 0 | -24.4 ps, 105 endpoints (SS: -9.3 ps, 2) | signoff slack, R2c 1d735b9 |
-| Port budgets, port-register skew | met | 2 west outputs miss by 8.6 ps; one port register 66.5 ps from the mean (58.8 allowed) | signoff slack, clocks, R2c |
-| Slew and capacitance | within limits | 167 pins over 320 ps at SS (worst 405 ps), one pin 1 % over its capacitance | signoff electrical, R2c |
-| Routing on M2 to M7, DRC, LVS | clean | the router left 5,681 markers; sign-off counts 5,355 rule violations and 1,474 shorts, DRC 233 markers in 12 rules (80 of 400 windows), LVS 174 shorts | signoff routing, drc, lvs, R2c 1d735b9 |
-| Instances outside the approved list | 0 | 0 | `make compliance`, R2c |
-| SLVT share of logic cells | at most 35 % | 2.5 % | `make compliance`, R2c |
-| Static IR drop per rail | at most 3 % | VDD 1.43 %, VSS 1.71 % (10.8 mV) at SS, estimate | signoff ir, R2c 1d735b9 |
-| Power on the workload at SS | no limit; macros at 3.5 and 2.5 mW each | 132.1 mW, of which 114.5 mW macros (estimate) | signoff power, R2c 1d735b9 |
-| Gate simulation, equivalence, RTL match, structure, crossings, grid, macros | pass | pass | signoff, R2c 1d735b9 |
-| Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim` on R2c's final database |
-| No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, 72d020c |
-| Floorplan, pin sides, macros, chains, layers | pass | pass | `check_floorplan.py` on R2c's final database |
+| Sustained throughput | 1000 operations per 1000 cycles | 1000 | signoff bench (`workload`), R4 |
+| Load hit, operand go to write-port request | at most 8 cycles | 4 | signoff bench (`latency`), R4 |
+| Bench and gate simulation items | all pass | 15 of 15, 22 of 22 | signoff bench, gatesim, R4 |
+| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, R4 |
+| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, R4 |
+| Placed cells without fill and taps | about 50,000 | 59,369 (42,469 synthesized logic cells) | signoff placement, size, R4 |
+| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 (57.6 % after routing) | P6 563a146, R4 |
+| Setup at SS, 850 MHz | WNS 0 | -16.5 ps, 9 endpoints, TNS -0.104 ns | signoff slack, R4 |
+| Hold at FF (and SS) | WNS 0 | -6.2 ps, 66 endpoints (SS: +0.2 ps) | signoff slack, R4 |
+| Port budgets, port-register skew | met | one west output misses by 5.0 ps; skew 45.1 ps (58.8 ps allowed) | signoff slack, clocks, R4 |
+| Clock-pin slew at TT | at most 60 ps | 70.1 ps at 1 of 5,121 pins | signoff clocks, R4 |
+| Slew and capacitance | within limits | 58 pins over 320 ps at SS (worst 383.5 ps); capacitance met | signoff electrical, R4 |
+| Routing on M2 to M7, DRC, LVS | clean | 3,225 router markers; sign-off counts 746 shorts and 3,002 rule violations, DRC 149 markers in 10 rules, LVS 131 shorts | signoff routing, drc, lvs, R4 |
+| Instances outside the approved list | 0 | 0 | `make compliance-final`, R4 |
+| SLVT share of logic cells | at most 35 % | 3.3 % (LVT 88.8 %, RVT 7.9 %) | `make compliance-final`, R4 |
+| Static IR drop per rail | at most 3 % | VDD 2.65 %, VSS 2.49 % (16.7 mV) at SS, estimate | signoff ir, R4 |
+| Power on the workload at SS | no limit; macros at 3.5 and 2.5 mW each | 131.9 mW, of which 114.5 mW macros (estimate) | signoff power, R4 |
+| Gate simulation, equivalence, RTL match, structure, crossings, grid, macros, parasitics | pass | pass | signoff, R4 |
+| Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim-final`, R4 |
+| No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, R4 |
+| Floorplan, pin sides, macros, chains, layers | pass | pass | `make check-floorplan-final`, R4 |
 
 The SRAM views are typical-only, so paths through the macros, their power
 and the IR drop are estimates.
@@ -75,36 +78,40 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the scan shift
   simulation through every chain (Verilator), the four-state reset
   simulation (Icarus), the compliance report, and the floorplan and scan
-  check. All four pass on the routed database of R2c.
+  check. All four pass on R4's final database.
 - Floorplan, power grid, scan, placement, clock tree, global routing
-  without overflow, GDS, hand-off views (`make views`) and a whole
-  `signoff run`. Of its checks, lock, size, structure, placement, design,
-  bench, crossings, coverage, equiv, rtl, gatesim, grid, macros,
-  parasitics, corners, mutants, power, ir, constrained, exceptions, sdc and
-  goals pass on R2c.
+  without overflow, ECO stage, GDS, hand-off views and a whole
+  `signoff run`, all from one `make signoff` in a clean checkout (R4). Of
+  the checks, lock, size, structure, placement, design, bench, crossings,
+  coverage, equiv, rtl, gatesim, grid, macros, parasitics, corners,
+  mutants, power, ir, constrained, exceptions, sdc and goals pass on R4.
 
 Open:
-- Detailed routing does not converge. After three iterations (130 minutes
-  on twelve threads, 32 GB) 5,681 violations were left, half of them shorts
-  and spacing on M3 against the landings of the rail via stacks, in the
-  crossbar spine between the bank rows (`runs/R2_first_routed_pass.rst`).
-  The routing, drc and lvs checks fail on that account. Run X1 showed that
-  the stacks also take about 40 % of the router's time, and run X2 read
-  2.65 % of drop with half of them (limit 3 %). Thinner stacks, at least
-  over the spine, and raised global-route adjustments on M2 and M3 are the
-  next changes, judged at global route.
-- Setup misses by 53.4 ps at SS and hold by 24.4 ps at FF on the router's
-  database, with 167 slew misses. The ECO stage (`flow/eco.tcl`) repairs
-  them on a clean routed database, and has not yet run on one.
-- One port register lies 66.5 ps from the mean clock arrival (58.8 ps
-  allowed), and two clock pins have 97 ps of slew at TT (60 ps allowed).
-- `make signoff` has not run from a clean checkout. On this machine the
-  stages take about 40 minutes for placement, an hour for the clock tree
-  and its repair, 45 minutes for global routing and repair and over two
-  hours for detailed routing, so a whole pass does not yet fit in one
-  working session.
-- CI took 46 minutes in its last run, over the 20 minutes that it aims at,
-  most of it in synthesis and timing-driven global placement.
+- Detailed routing does not converge. After three iterations (36 minutes
+  on twelve threads, 30 GB) 3,225 markers are left, 759 of them M3 shorts,
+  728 of those against the M3 landings of the rail via stacks in the
+  crossbar spine and the north band. The routing, drc and lvs checks fail
+  on that account. Commit fbc8c6a keeps more global-route room on M2 to
+  M4, which cut the markers after the first iteration from 18,865 to
+  15,092 (run G5), and run R5 tries it over a whole pass.
+- Setup misses by 16.5 ps at SS on 9 endpoints after the ECO stage's 290 Vt
+  swaps. The remaining paths need sizing, which the default ECO level does
+  not do because any changed wire costs a whole detailed route (run E1).
+- Hold misses by 6.2 ps at FF on 66 input-port endpoints that the flow read
+  at +0.003 ps. The ECO stage now slows cells on such paths by one Vt step
+  to a 10 ps target (commit 88120bc), first exercised in run R5.
+- 58 pins exceed the 320 ps slew limit at SS after detailed routing, and
+  one clock pin has 70.1 ps of slew at TT. Global-route repair now keeps
+  slew and load margins, and each SRAM has its own clock buffer (commits
+  fbc8c6a and 4992f35), both first exercised in run R5.
+- The record check compares with `runs/signoff.csv`, which still holds the
+  figures of run R2c.
+- The clock tree carries no non-default rule: with one on its root nets,
+  the incremental global route after repair stopped with GRT-0228 (edge
+  usage wrapped to 65535) once the layer adjustments were raised.
+- CI took 46 minutes in its last measured run (P4, on the earlier machine),
+  over the 20 minutes that it aims at, most of it in synthesis and
+  timing-driven global placement.
 - One mutant survives: a constant bit of the tag-clear compare in
   `lsu_fill`, which moves one clear within the 128-cycle sweep after reset
   while the bit is neither set nor read. No test can see it at the ports.
@@ -159,7 +166,8 @@ its bad inputs, the scan shift simulation and its bad input, and
 whole `signoff run` on it, and then the project's own checks on the routed
 block: the scan shift simulation through every chain, the four-state reset
 simulation, the compliance report and the floorplan check. It takes hours
-and runs outside CI. Other targets:
+and runs outside CI: about 1 h 45 min on twelve threads of this machine
+(run R4). Other targets:
 
 | Target | Result |
 |---|---|
@@ -177,13 +185,16 @@ and runs outside CI. Other targets:
 
 The ECO stage (`flow/eco.tcl`) times the routed database on extracted
 parasitics at SS and FF, edits it where setup or hold still miss, and then
-adds fill and writes `6_final.odb`. `ECO_REPAIR` selects the edits, as
-listed below.
+adds fill and writes `6_final.odb`. The resizer removes the routing of
+every net on a cell that it swaps, so the stage chooses its swaps in one
+session and sets them with OpenDB on a fresh copy of the routed database in
+a second, which fails if any routed net has lost its wires. `ECO_REPAIR`
+selects the edits, as listed below.
 
 | `ECO_REPAIR` | Edits |
 |---|---|
 | 0 | none |
-| 1 (default) | setup repaired by Vt swaps alone, which change no wire |
+| 1 (default) | setup repaired by Vt swaps to faster flavours, then hold by one-step swaps to slower flavours on the missing paths (10 ps target, 30 ps of setup kept); no wire changes |
 | 2 | setup by sizing, Vt swap and pin swap, hold by buffers, with every other cell locked; the changed nets are routed again, which costs a whole detailed route (run E1) |
 
 A stage reruns when the content of its inputs changes, not their dates.
