@@ -55,6 +55,11 @@ proc slack_summary {label} {
 }
 
 read_both $flow_dir/6_2_routed.spef
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. Read again on the
+# routed parasitics, they choose it as sign-off does.
+read_sdc $::env(FUNC_SDC)
 set_case_analysis 0 [get_ports scan_en]
 lassign [slack_summary "routed, func"] func_setup func_hold
 unset_case_analysis [get_ports scan_en]

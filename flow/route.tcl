@@ -44,7 +44,11 @@ if {$step eq "global"} {
     -congestion_report_file $report_dir/congestion.rpt \
     -verbose
 
+  # The port budgets count from the register nearest the mean clock
+  # arrival, which the constraints choose when they are read. Read again
+  # on the routed estimate, they choose it nearer to sign-off's choice.
   estimate_parasitics -global_routing
+  read_sdc $::env(FUNC_SDC)
   report_wns -digits 3
   report_tns -digits 3
   report_worst_slack -min -digits 3
@@ -56,14 +60,16 @@ if {$step eq "global"} {
   # Global routing makes the wires longer than the placement estimate.
   # Repair runs with those parasitics and the changed nets are routed
   # again incrementally. Detailed routing lengthens some wires again,
-  # which left 33 pins over the slew limit at SS in run R3, so the slew
-  # and load limits keep a margin here.
+  # which left 58 pins over the slew limit at SS in run R4, so the slew
+  # and load limits keep a margin here. Sign-off read hold on R4's
+  # input-port paths up to 6.4 ps worse than the routed estimate after
+  # this repair, so hold keeps 15 ps.
   unset_case_analysis [get_ports scan_en]
 
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 15
   detailed_placement
   global_route -end_incremental \
     -guide_file $flow_dir/route.guide \
