@@ -66,14 +66,25 @@ if {$step eq "global"} {
   # this repair, so hold keeps 15 ps.
   unset_case_analysis [get_ports scan_en]
 
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 15
-  detailed_placement
-  global_route -end_incremental \
-    -guide_file $flow_dir/route.guide \
-    -congestion_report_file $report_dir/congestion_repair.rpt
+  # The incremental route after repair moves enough wires to undo most of
+  # the repair: run R5's repair ended at +0.02 ps and its routed estimate
+  # at -85.6 ps. A second round on the rerouted estimate kept it (run G6,
+  # -2.4 ps).
+  foreach round {1 2} {
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 10
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin 15
+    detailed_placement
+    global_route -end_incremental \
+      -guide_file $flow_dir/route.guide \
+      -congestion_report_file $report_dir/congestion_repair_$round.rpt
+
+    estimate_parasitics -global_routing
+    report_wns -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+  }
 
   global_connect
 
