@@ -39,6 +39,8 @@ not exist. The record of each run is in the file named in its first column.
    ``R4_release_pass.rst`` (R4)         dbb490a  sign-off       -16.5    -0.104   -6.2      0         3,225   20,482
    C5 (in ``R4_release_pass.rst``)      4992f35  clock tree     -147.4   -24.8    -75.7     \-        \-      \-
    G5 (in ``R4_release_pass.rst``)      fbc8c6a  detail route   -44.6    -1.59    -2.9      0         15,092  20,529
+   ``R5_route_changes.rst`` (R5)        88120bc  sign-off       -37.5    -0.309   -1.4      0         1,778   20,525
+   G6 (in ``R5_route_changes.rst``)     665e16e  global route   -2.4     -0.005   +15.0     0         \-      20,554
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -91,3 +93,8 @@ Notes on the table:
   load margins; its timing is the global-route estimate after repair. Its
   detailed route was stopped after iteration 0, so its DRC count compares
   with R4's 18,865 after that iteration.
+- R5 is ``make signoff`` from a clean checkout of 88120bc, moved to
+  665e16e during its clock-tree stage. Its timing and hold are sign-off's,
+  and its DRC count is the router's after iteration 2.
+- G6 is R5's global-route stage repeated on R5's clock-tree database, with
+  a second round of repair on the estimate after the incremental route.
