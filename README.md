@@ -13,8 +13,8 @@ error registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows run R4's final database (`6_final.def`), drawn by
-`flow/picture.py` in R4's ECO stage: the unit column at the west, the two
+The picture shows run R5's final database (`6_final.def`), drawn by
+`flow/picture.py` in R5's ECO stage: the unit column at the west, the two
 tag macros of each pipe at the west end of each bank row, the 16 banks in
 two rows, the crossbar spine between the rows, the flip-flops (green) among
 the standard cells (blue), and the M5 to M7 wires (violet).
@@ -22,47 +22,49 @@ the standard cells (blue), and the M5 to M7 wires (violet).
 ## Status
 
 The block is **not signed off**. `make signoff` has run from a clean
-checkout to GDS and a whole `signoff run` in both modes: run R4, commit
-dbb490a, with its ECO stage run again at 3899ebb after it stopped on a
-bracketed instance name. The verdict is SIGNOFF FAIL: 22 checks pass,
-slack, clocks, electrical and record fail, and routing, drc and lvs stay
-open. Detailed routing does not converge: it is bounded at its third
-iteration and leaves 3,225 router markers, most of them M3 shorts against
-the rail via stacks, which sign-off counts as 746 shorts, 149 DRC markers
-and 131 LVS shorts. Timing misses by 16.5 ps of setup at SS and 6.2 ps of
-hold at FF. Every miss stands in `signoff/pending` with its figure. Flat
-timing across a hierarchy does not apply, because the block is flat.
+checkout to GDS and a whole `signoff run` in both modes in 78 minutes:
+run R5, commit 88120bc, moved to 665e16e before its global route. The
+verdict is SIGNOFF FAIL: 22 checks pass, routing, drc, lvs and electrical
+stay open under their pending rows, and slack, clocks and record fail only
+on two pending rows of the run before, since removed, and on the cell area
+recorded in `runs/signoff.csv` by run R2c.
+Detailed routing does not converge: it is bounded at its third iteration
+and leaves 1,778 router markers, most of them M3 shorts against the rail
+via stacks, which sign-off counts as 370 shorts, 96 DRC markers and 43 LVS
+shorts. Timing misses by 37.5 ps of setup at SS and 1.4 ps of hold at FF.
+Every miss stands in `signoff/pending` with its figure. Flat timing across
+a hierarchy does not apply, because the block is flat.
 
 Every figure below names the run that made it. The runs are recorded in
 `runs/`, and `runs/runs.rst` holds the table of runs. Unless a row says
-otherwise, the figures are those of `signoff run` on R4 (commits dbb490a
-and 3899ebb).
+otherwise, the figures are those of `signoff run` on R5 (commits 88120bc
+and 665e16e).
 
 The targets and the measured figures are listed below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput | 1000 operations per 1000 cycles | 1000 | signoff bench (`workload`), R4 |
-| Load hit, operand go to write-port request | at most 8 cycles | 4 | signoff bench (`latency`), R4 |
-| Bench and gate simulation items | all pass | 15 of 15, 22 of 22 | signoff bench, gatesim, R4 |
-| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, R4 |
-| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, R4 |
-| Placed cells without fill and taps | about 50,000 | 59,369 (42,469 synthesized logic cells) | signoff placement, size, R4 |
-| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 (57.6 % after routing) | P6 563a146, R4 |
-| Setup at SS, 850 MHz | WNS 0 | -16.5 ps, 9 endpoints, TNS -0.104 ns | signoff slack, R4 |
-| Hold at FF (and SS) | WNS 0 | -6.2 ps, 66 endpoints (SS: +0.2 ps) | signoff slack, R4 |
-| Port budgets, port-register skew | met | one west output misses by 5.0 ps; skew 45.1 ps (58.8 ps allowed) | signoff slack, clocks, R4 |
-| Clock-pin slew at TT | at most 60 ps | 70.1 ps at 1 of 5,121 pins | signoff clocks, R4 |
-| Slew and capacitance | within limits | 58 pins over 320 ps at SS (worst 383.5 ps); capacitance met | signoff electrical, R4 |
-| Routing on M2 to M7, DRC, LVS | clean | 3,225 router markers; sign-off counts 746 shorts and 3,002 rule violations, DRC 149 markers in 10 rules, LVS 131 shorts | signoff routing, drc, lvs, R4 |
-| Instances outside the approved list | 0 | 0 | `make compliance-final`, R4 |
-| SLVT share of logic cells | at most 35 % | 3.3 % (LVT 88.8 %, RVT 7.9 %) | `make compliance-final`, R4 |
-| Static IR drop per rail | at most 3 % | VDD 2.65 %, VSS 2.49 % (16.7 mV) at SS, estimate | signoff ir, R4 |
-| Power on the workload at SS | no limit; macros at 3.5 and 2.5 mW each | 131.9 mW, of which 114.5 mW macros (estimate) | signoff power, R4 |
-| Gate simulation, equivalence, RTL match, structure, crossings, grid, macros, parasitics | pass | pass | signoff, R4 |
-| Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim-final`, R4 |
-| No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, R4 |
-| Floorplan, pin sides, macros, chains, layers | pass | pass | `make check-floorplan-final`, R4 |
+| Sustained throughput | 1000 operations per 1000 cycles | 1000 | signoff bench (`workload`), R5 |
+| Load hit, operand go to write-port request | at most 8 cycles | 4 | signoff bench (`latency`), R5 |
+| Bench and gate simulation items | all pass | 15 of 15, 22 of 22 | signoff bench, gatesim, R5 |
+| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, R5 |
+| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, R5 |
+| Placed cells without fill and taps | about 50,000 | 59,650 (42,469 synthesized logic cells) | signoff placement, size, R5 |
+| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 (57.8 % after routing) | P6 563a146, R5 |
+| Setup at SS, 850 MHz | WNS 0 | -37.5 ps, 16 endpoints, TNS -0.309 ns (R4: -16.5 ps) | signoff slack, R5 |
+| Hold at FF (and SS) | WNS 0 | -1.4 ps, 2 endpoints (SS: +25.1 ps) | signoff slack, R5 |
+| Port budgets, port-register skew | met | met; skew 40.7 ps (58.8 ps allowed) | signoff slack, clocks, R5 |
+| Clock-pin slew at TT | at most 60 ps | 47.4 ps | signoff clocks, R5 |
+| Slew and capacitance | within limits | 35 pins over 320 ps at SS (worst 375.3 ps); capacitance met | signoff electrical, R5 |
+| Routing on M2 to M7, DRC, LVS | clean | 1,778 router markers; sign-off counts 370 shorts and 1,614 rule violations, DRC 96 markers in 9 rules, LVS 43 shorts | signoff routing, drc, lvs, R5 |
+| Instances outside the approved list | 0 | 0 | `make compliance-final`, R5 |
+| SLVT share of logic cells | at most 35 % | 3.4 % (LVT 88.0 %, RVT 8.7 %) | `make compliance-final`, R5 |
+| Static IR drop per rail | at most 3 % | VDD 2.65 %, VSS 2.49 % (16.7 mV) at SS, estimate | signoff ir, R5 |
+| Power on the workload at SS | no limit; macros at 3.5 and 2.5 mW each | 132.1 mW, of which 114.5 mW macros (estimate) | signoff power, R5 |
+| Gate simulation, equivalence, RTL match, structure, crossings, grid, macros, parasitics | pass | pass | signoff, R5 |
+| Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim-final`, R5 |
+| No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, R5 |
+| Floorplan, pin sides, macros, chains, layers | pass | pass | `make check-floorplan-final`, R5 |
 
 The SRAM views are typical-only, so paths through the macros, their power
 and the IR drop are estimates.
@@ -78,37 +80,40 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the scan shift
   simulation through every chain (Verilator), the four-state reset
   simulation (Icarus), the compliance report, and the floorplan and scan
-  check. All four pass on R4's final database.
+  check. All four pass on R5's final database.
 - Floorplan, power grid, scan, placement, clock tree, global routing
   without overflow, ECO stage, GDS, hand-off views and a whole
-  `signoff run`, all from one `make signoff` in a clean checkout (R4). Of
+  `signoff run`, all from one `make signoff` in a clean checkout (R5). Of
   the checks, lock, size, structure, placement, design, bench, crossings,
   coverage, equiv, rtl, gatesim, grid, macros, parasitics, corners,
-  mutants, power, ir, constrained, exceptions, sdc and goals pass on R4.
+  mutants, power, ir, constrained, exceptions, sdc and goals pass on R5,
+  and the port budgets and clock-pin slew are met.
 
 Open:
-- Detailed routing does not converge. After three iterations (36 minutes
-  on twelve threads, 30 GB) 3,225 markers are left, 759 of them M3 shorts,
-  728 of those against the M3 landings of the rail via stacks in the
-  crossbar spine and the north band. The routing, drc and lvs checks fail
-  on that account. Commit fbc8c6a keeps more global-route room on M2 to
-  M4, which cut the markers after the first iteration from 18,865 to
-  15,092 (run G5), and run R5 tries it over a whole pass.
-- Setup misses by 16.5 ps at SS on 9 endpoints after the ECO stage's 290 Vt
-  swaps. The remaining paths need sizing, which the default ECO level does
-  not do because any changed wire costs a whole detailed route (run E1).
-- Hold misses by 6.2 ps at FF on 66 input-port endpoints that the flow read
-  at +0.003 ps. The ECO stage now slows cells on such paths by one Vt step
-  to a 10 ps target (commit 88120bc), first exercised in run R5.
-- 58 pins exceed the 320 ps slew limit at SS after detailed routing, and
-  one clock pin has 70.1 ps of slew at TT. Global-route repair now keeps
-  slew and load margins, and each SRAM has its own clock buffer (commits
-  fbc8c6a and 4992f35), both first exercised in run R5.
+- Detailed routing does not converge. After three iterations (12 minutes
+  on twelve threads, 15 GB) 1,778 markers are left, 410 of them M3 shorts,
+  406 of those against the M3 landings of the rail via stacks, mostly in
+  the crossbar spine and the north band. The routing, drc and lvs checks
+  fail on that account. Raised global-route adjustments on M2 to M4 (commit
+  fbc8c6a) took the markers from 3,225 (run R4) to 1,778 (run R5).
+- Setup misses by 37.5 ps at SS on 16 endpoints after the ECO stage's 414
+  Vt swaps. The incremental route after global-route repair undid most of
+  the repair in R5 (+0.02 ps in repair, -85.6 ps after it). A second repair
+  round (commit 4c0b593) took that estimate to -2.4 ps in run G6, and run
+  R6 takes it through a whole pass. The remaining paths need sizing, which
+  the default ECO level does not do because any changed wire costs a whole
+  detailed route (run E1).
+- Hold misses by 1.4 ps at FF on 2 scan-path endpoints, on which the ECO
+  stage found no cell left to slow by a Vt step.
+- 35 pins exceed the 320 ps slew limit at SS after detailed routing, in
+  spite of the 20 % slew margin kept in global-route repair.
 - The record check compares with `runs/signoff.csv`, which still holds the
   figures of run R2c.
 - The clock tree carries no non-default rule: with one on its root nets,
   the incremental global route after repair stopped with GRT-0228 (edge
   usage wrapped to 65535) once the layer adjustments were raised.
+- The ECO stage's check that no cell pin changed net has not been seen to
+  fail on a bad input; its footprint and wire checks have (runs E1, R3).
 - CI took 46 minutes in its last measured run (P4, on the earlier machine),
   over the 20 minutes that it aims at, most of it in synthesis and
   timing-driven global placement.
@@ -167,7 +172,7 @@ whole `signoff run` on it, and then the project's own checks on the routed
 block: the scan shift simulation through every chain, the four-state reset
 simulation, the compliance report and the floorplan check. It takes hours
 and runs outside CI: about 1 h 45 min on twelve threads of this machine
-(run R4). Other targets:
+(run R5). Other targets:
 
 | Target | Result |
 |---|---|
