@@ -41,6 +41,7 @@ not exist. The record of each run is in the file named in its first column.
    G5 (in ``R4_release_pass.rst``)      fbc8c6a  detail route   -44.6    -1.59    -2.9      0         15,092  20,529
    ``R5_route_changes.rst`` (R5)        88120bc  sign-off       -37.5    -0.309   -1.4      0         1,778   20,525
    G6 (in ``R5_route_changes.rst``)     665e16e  global route   -2.4     -0.005   +15.0     0         \-      20,554
+   ``R6_second_repair_round.rst`` (R6)  4c0b593  sign-off       -33.4    -0.261   -0.9      0         1,617   20,554
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -65,7 +66,7 @@ Notes on the table:
 - R2c is the G2 database routed for three iterations and judged by a whole
   ``signoff run``. Its timing is sign-off's on extracted parasitics, and
   its DRC count is the router's; the sign-off figures are in its record.
-  ``runs/signoff.csv`` was written by that run's ``--record`` option, and
+  ``runs/signoff.csv`` held that run's figures until run R6, and
   ``runs/reports/`` holds its worst setup and hold paths.
 - X2 is R2c's final database with half the rail stacks, judged by the
   power and ir checks alone.
@@ -98,3 +99,6 @@ Notes on the table:
   and its DRC count is the router's after iteration 2.
 - G6 is R5's global-route stage repeated on R5's clock-tree database, with
   a second round of repair on the estimate after the incremental route.
+- R6 is ``make signoff`` from a clean checkout of 4c0b593, with no change
+  during the run. Its timing and hold are sign-off's, and its DRC count is
+  the router's after iteration 2. ``runs/signoff.csv`` holds its figures.
