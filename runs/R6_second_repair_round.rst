@@ -65,7 +65,9 @@ simulation, the compliance report (no instance outside the list; LVT
 88.0 %, RVT 8.8 %, SLVT 3.2 % of 59,933 logic cells) and the floorplan and
 scan check. ``signoff/pending`` was then brought to R6's figures, and a
 second whole ``signoff run`` with ``--record`` on the same database wrote
-``runs/signoff.csv`` (section 3).
+``runs/signoff.csv``. Its verdict was SIGNOFF OPEN: 24 checks pass, and
+routing, drc, lvs and slack are open under their pending rows, with the
+same figures as the first run.
 
 3 Not checked
 =============

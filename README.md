@@ -13,8 +13,8 @@ error registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows run R5's final database (`6_final.def`), drawn by
-`flow/picture.py` in R5's ECO stage: the unit column at the west, the two
+The picture shows run R6's final database (`6_final.def`), drawn by
+`flow/picture.py` in R6's ECO stage: the unit column at the west, the two
 tag macros of each pipe at the west end of each bank row, the 16 banks in
 two rows, the crossbar spine between the rows, the flip-flops (green) among
 the standard cells (blue), and the M5 to M7 wires (violet).
@@ -22,49 +22,51 @@ the standard cells (blue), and the M5 to M7 wires (violet).
 ## Status
 
 The block is **not signed off**. `make signoff` has run from a clean
-checkout to GDS and a whole `signoff run` in both modes in 78 minutes:
-run R5, commit 88120bc, moved to 665e16e before its global route. The
-verdict is SIGNOFF FAIL: 22 checks pass, routing, drc, lvs and electrical
-stay open under their pending rows, and slack, clocks and record fail only
-on two pending rows of the run before, since removed, and on the cell area
-recorded in `runs/signoff.csv` by run R2c.
-Detailed routing does not converge: it is bounded at its third iteration
-and leaves 1,778 router markers, most of them M3 shorts against the rail
-via stacks, which sign-off counts as 370 shorts, 96 DRC markers and 43 LVS
-shorts. Timing misses by 37.5 ps of setup at SS and 1.4 ps of hold at FF.
-Every miss stands in `signoff/pending` with its figure. Flat timing across
-a hierarchy does not apply, because the block is flat.
+checkout of commit 4c0b593 to GDS and a whole `signoff run` in both modes
+in 83 minutes (run R6). Its verdict was SIGNOFF FAIL, with 22 checks
+passing, routing, drc and lvs open, and slack, clocks, electrical and
+record failing only on pending rows of an earlier run and on the figures
+recorded from run R2c. With `signoff/pending` brought to R6's figures, a
+second whole run on the same database with `--record` gave SIGNOFF OPEN:
+24 checks pass, and routing, drc, lvs and slack are open under their
+pending rows (record does not apply to a recording run). Detailed routing does not converge: it is bounded at its
+third iteration and leaves 1,617 router markers, most of them M3 shorts
+against the rail via stacks, which sign-off counts as 349 shorts, 104 DRC
+markers and 35 LVS shorts. Timing misses by 33.4 ps of setup at SS on 15
+endpoints and by 0.9 ps of hold at FF on one. Every miss stands in
+`signoff/pending` with its figure. Flat timing across a hierarchy does not
+apply, because the block is flat.
 
 Every figure below names the run that made it. The runs are recorded in
 `runs/`, and `runs/runs.rst` holds the table of runs. Unless a row says
-otherwise, the figures are those of `signoff run` on R5 (commits 88120bc
-and 665e16e).
+otherwise, the figures are those of `signoff run` on R6 (commit 4c0b593),
+which `runs/signoff.csv` records.
 
 The targets and the measured figures are listed below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput | 1000 operations per 1000 cycles | 1000 | signoff bench (`workload`), R5 |
-| Load hit, operand go to write-port request | at most 8 cycles | 4 | signoff bench (`latency`), R5 |
-| Bench and gate simulation items | all pass | 15 of 15, 22 of 22 | signoff bench, gatesim, R5 |
-| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, R5 |
-| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, R5 |
-| Placed cells without fill and taps | about 50,000 | 59,650 (42,469 synthesized logic cells) | signoff placement, size, R5 |
-| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 (57.8 % after routing) | P6 563a146, R5 |
-| Setup at SS, 850 MHz | WNS 0 | -37.5 ps, 16 endpoints, TNS -0.309 ns (R4: -16.5 ps) | signoff slack, R5 |
-| Hold at FF (and SS) | WNS 0 | -1.4 ps, 2 endpoints (SS: +25.1 ps) | signoff slack, R5 |
-| Port budgets, port-register skew | met | met; skew 40.7 ps (58.8 ps allowed) | signoff slack, clocks, R5 |
-| Clock-pin slew at TT | at most 60 ps | 47.4 ps | signoff clocks, R5 |
-| Slew and capacitance | within limits | 35 pins over 320 ps at SS (worst 375.3 ps); capacitance met | signoff electrical, R5 |
-| Routing on M2 to M7, DRC, LVS | clean | 1,778 router markers; sign-off counts 370 shorts and 1,614 rule violations, DRC 96 markers in 9 rules, LVS 43 shorts | signoff routing, drc, lvs, R5 |
-| Instances outside the approved list | 0 | 0 | `make compliance-final`, R5 |
-| SLVT share of logic cells | at most 35 % | 3.4 % (LVT 88.0 %, RVT 8.7 %) | `make compliance-final`, R5 |
-| Static IR drop per rail | at most 3 % | VDD 2.65 %, VSS 2.49 % (16.7 mV) at SS, estimate | signoff ir, R5 |
-| Power on the workload at SS | no limit; macros at 3.5 and 2.5 mW each | 132.1 mW, of which 114.5 mW macros (estimate) | signoff power, R5 |
-| Gate simulation, equivalence, RTL match, structure, crossings, grid, macros, parasitics | pass | pass | signoff, R5 |
-| Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim-final`, R5 |
-| No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, R5 |
-| Floorplan, pin sides, macros, chains, layers | pass | pass | `make check-floorplan-final`, R5 |
+| Sustained throughput | 1000 operations per 1000 cycles | 1000 | signoff bench (`workload`), R6 |
+| Load hit, operand go to write-port request | at most 8 cycles | 4 | signoff bench (`latency`), R6 |
+| Bench and gate simulation items | all pass | 15 of 15, 22 of 22 | signoff bench, gatesim, R6 |
+| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, R6 |
+| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, R6 |
+| Placed cells without fill and taps | about 50,000 | 59,933 (42,469 synthesized logic cells) | signoff placement, size, R6 |
+| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 (57.8 % after routing) | P6 563a146, R6 |
+| Setup at SS, 850 MHz | WNS 0 | -33.4 ps, 15 endpoints, TNS -0.261 ns | signoff slack, R6 |
+| Hold at FF (and SS) | WNS 0 | -0.9 ps, 1 endpoint (SS: +30.7 ps) | signoff slack, R6 |
+| Port budgets, port-register skew | met | met; skew 40.6 ps (58.8 ps allowed) | signoff slack, clocks, R6 |
+| Clock-pin slew at TT | at most 60 ps | 49.1 ps | signoff clocks, R6 |
+| Slew and capacitance | within limits | met | signoff electrical, R6 |
+| Routing on M2 to M7, DRC, LVS | clean | 1,617 router markers; sign-off counts 349 shorts and 1,418 rule violations, DRC 104 markers in 10 rules, LVS 35 shorts | signoff routing, drc, lvs, R6 |
+| Instances outside the approved list | 0 | 0 | `make compliance-final`, R6 |
+| SLVT share of logic cells | at most 35 % | 3.2 % (LVT 88.0 %, RVT 8.8 %) | `make compliance-final`, R6 |
+| Static IR drop per rail | at most 3 % | VDD 2.65 %, VSS 2.49 % (16.7 mV) at SS, estimate | signoff ir, R6 |
+| Power on the workload at SS | no limit; macros at 3.5 and 2.5 mW each | 132.2 mW, of which 114.5 mW macros (estimate) | signoff power, R6 |
+| Gate simulation, equivalence, RTL match, structure, crossings, grid, macros, parasitics | pass | pass | signoff, R6 |
+| Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim-final`, R6 |
+| No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, R6 |
+| Floorplan, pin sides, macros, chains, layers | pass | pass | `make check-floorplan-final`, R6 |
 
 The SRAM views are typical-only, so paths through the macros, their power
 and the IR drop are estimates.
@@ -80,35 +82,34 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the scan shift
   simulation through every chain (Verilator), the four-state reset
   simulation (Icarus), the compliance report, and the floorplan and scan
-  check. All four pass on R5's final database.
+  check. All four pass on R6's final database.
 - Floorplan, power grid, scan, placement, clock tree, global routing
   without overflow, ECO stage, GDS, hand-off views and a whole
-  `signoff run`, all from one `make signoff` in a clean checkout (R5). Of
+  `signoff run`, all from one `make signoff` in a clean checkout (R6). Of
   the checks, lock, size, structure, placement, design, bench, crossings,
   coverage, equiv, rtl, gatesim, grid, macros, parasitics, corners,
-  mutants, power, ir, constrained, exceptions, sdc and goals pass on R5,
-  and the port budgets and clock-pin slew are met.
+  mutants, power, ir, constrained, exceptions, sdc and goals pass on R6,
+  and the port budgets, clock-pin slew, slew and capacitance are met.
 
 Open:
-- Detailed routing does not converge. After three iterations (12 minutes
-  on twelve threads, 15 GB) 1,778 markers are left, 410 of them M3 shorts,
-  406 of those against the M3 landings of the rail via stacks, mostly in
-  the crossbar spine and the north band. The routing, drc and lvs checks
-  fail on that account. Raised global-route adjustments on M2 to M4 (commit
+- Detailed routing does not converge. After three iterations (11 minutes
+  on twelve threads, 14 GB) 1,617 markers are left, most of them M3 shorts
+  and spacing against the M3 landings of the rail via stacks in the
+  crossbar spine and the north band. The routing, drc and lvs checks fail
+  on that account. Raised global-route adjustments on M2 to M4 (commit
   fbc8c6a) took the markers from 3,225 (run R4) to 1,778 (run R5).
-- Setup misses by 37.5 ps at SS on 16 endpoints after the ECO stage's 414
-  Vt swaps. The incremental route after global-route repair undid most of
-  the repair in R5 (+0.02 ps in repair, -85.6 ps after it). A second repair
-  round (commit 4c0b593) took that estimate to -2.4 ps in run G6, and run
-  R6 takes it through a whole pass. The remaining paths need sizing, which
-  the default ECO level does not do because any changed wire costs a whole
-  detailed route (run E1).
-- Hold misses by 1.4 ps at FF on 2 scan-path endpoints, on which the ECO
-  stage found no cell left to slow by a Vt step.
-- 35 pins exceed the 320 ps slew limit at SS after detailed routing, in
-  spite of the 20 % slew margin kept in global-route repair.
-- The record check compares with `runs/signoff.csv`, which still holds the
-  figures of run R2c.
+- Setup misses by 33.4 ps at SS on 15 endpoints. Global-route repair now
+  ends at -2.4 ps in its estimate (commit 4c0b593, run R6), but detailed
+  routing loses 39 ps of it, and the ECO stage's 185 Vt swaps take back
+  only 8. The worst path runs from a unit's operand register through an
+  XNOR compare and a chain of OR and AND reductions, about 25 gates and
+  all SLVT, into the issue stage's `iss_unit` and `named` registers, and
+  is launched from a gated clock. The next steps are sizing on the routed
+  database (`ECO_REPAIR=2`, which costs a whole detailed route), useful
+  skew on that gated clock, or an RTL change on that path with this report
+  as its reason.
+- Hold misses by 0.9 ps at FF on one write-data pin of bank w1_c3, on
+  which the ECO stage found no cell left to slow by a Vt step.
 - The clock tree carries no non-default rule: with one on its root nets,
   the incremental global route after repair stopped with GRT-0228 (edge
   usage wrapped to 65535) once the layer adjustments were raised.
@@ -172,7 +173,7 @@ whole `signoff run` on it, and then the project's own checks on the routed
 block: the scan shift simulation through every chain, the four-state reset
 simulation, the compliance report and the floorplan check. It takes hours
 and runs outside CI: about 1 h 45 min on twelve threads of this machine
-(run R5). Other targets:
+(run R6). Other targets:
 
 | Target | Result |
 |---|---|
