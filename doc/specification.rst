@@ -655,7 +655,10 @@ On-chip variation      5%, early and late
 SRAM timing            typical-only Liberty with a 10% derate
 =====================  ==========================================================
 
-The SRAM clock pins hang on the same tree as the registers. Every figure
+The SRAM clock pins hang on the same tree as the registers: each SRAM has
+a clock buffer of its own beside its clock pin, at the leaf level of the
+register tree and fed from the net that drives the nearest leaf buffer.
+Every figure
 that rests on the SRAM Liberty is an estimate, because that Liberty has only
 a typical view.
 

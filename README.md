@@ -172,8 +172,8 @@ its bad inputs, the scan shift simulation and its bad input, and
 whole `signoff run` on it, and then the project's own checks on the routed
 block: the scan shift simulation through every chain, the four-state reset
 simulation, the compliance report and the floorplan check. It takes hours
-and runs outside CI: about 1 h 45 min on twelve threads of this machine
-(run R6). Other targets:
+and runs outside CI: about 80 minutes on twelve threads of this machine
+(runs R5 and R6). Other targets:
 
 | Target | Result |
 |---|---|
