@@ -115,9 +115,10 @@ Open:
   usage wrapped to 65535) once the layer adjustments were raised.
 - The ECO stage's check that no cell pin changed net has not been seen to
   fail on a bad input; its footprint and wire checks have (runs E1, R3).
-- CI took 46 minutes in its last measured run (P4, on the earlier machine),
-  over the 20 minutes that it aims at, most of it in synthesis and
-  timing-driven global placement.
+- CI took 19 min 59 s from a fresh clone on this machine (run P7), one
+  second within the 20 minutes that it aims at, so a slower CI machine will
+  exceed the aim. Synthesis and timing-driven global placement take most of
+  it.
 - One mutant survives: a constant bit of the tag-clear compare in
   `lsu_fill`, which moves one clear within the 128-cycle sweep after reset
   while the bit is neither set nor read. No test can see it at the ports.
@@ -157,9 +158,9 @@ The test command, which `.ci/run` calls, is:
 
     make test
 
-It took about 45 minutes in its last fresh-clone run (P4, before the reset
-and scan simulations joined it), over the 20 minutes that CI aims at, most
-of it in synthesis and timing-driven global placement. It runs the
+It took 19 min 59 s in its last fresh-clone run (P7, commit acffe2d),
+within the 20 minutes that CI aims at, most of it in synthesis and
+timing-driven global placement. It runs the
 approved-cell-list check and its bad input, the compliance report's bad
 input, the reference-model tests, the bench with coverage and mutants
 through `signoff run --only lock,design,bench,coverage,mutants`, the
