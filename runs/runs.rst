@@ -42,7 +42,7 @@ not exist. The record of each run is in the file named in its first column.
    ``R5_route_changes.rst`` (R5)        88120bc  sign-off       -37.5    -0.309   -1.4      0         1,778   20,525
    G6 (in ``R5_route_changes.rst``)     665e16e  global route   -2.4     -0.005   +15.0     0         \-      20,554
    ``R6_second_repair_round.rst`` (R6)  4c0b593  sign-off       -33.4    -0.261   -0.9      0         1,617   20,554
-   ``P7_ci_dry_run.rst`` (P7)           acffe2d  placement      \-       \-       \-        \-        \-      \-
+   ``P7_ci_dry_run.rst`` (P7)           acffe2d  placement      0.0      0.0      \-        \-        \-      19,942
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -103,6 +103,5 @@ Notes on the table:
 - R6 is ``make signoff`` from a clean checkout of 4c0b593, with no change
   during the run. Its timing and hold are sign-off's, and its DRC count is
   the router's after iteration 2. ``runs/signoff.csv`` holds its figures.
-- P7 is the test command from a fresh clone on the replacement machine;
-  its record gives the time of each step, and its placement figures were
-  not read.
+- P7 is the test command from a fresh clone on the replacement machine, at
+  eight threads; its record gives the time of each step.
