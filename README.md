@@ -27,15 +27,15 @@ in 83 minutes (run R6). Its verdict was SIGNOFF FAIL, with 22 checks
 passing, routing, drc and lvs open, and slack, clocks, electrical and
 record failing only on pending rows of an earlier run and on the figures
 recorded from run R2c. With `signoff/pending` brought to R6's figures, a
-second whole run on the same database with `--record` gave SIGNOFF OPEN:
-24 checks pass, and routing, drc, lvs and slack are open under their
-pending rows (record does not apply to a recording run). Detailed routing does not converge: it is bounded at its
-third iteration and leaves 1,617 router markers, most of them M3 shorts
-against the rail via stacks, which sign-off counts as 349 shorts, 104 DRC
-markers and 35 LVS shorts. Timing misses by 33.4 ps of setup at SS on 15
-endpoints and by 0.9 ps of hold at FF on one. Every miss stands in
-`signoff/pending` with its figure. Flat timing across a hierarchy does not
-apply, because the block is flat.
+second whole run on the same database with `--record` gave SIGNOFF OPEN: 24
+checks pass, and routing, drc, lvs and slack are open under their pending
+rows (record does not apply to a recording run). Detailed routing does not
+converge: it is bounded at its third iteration and leaves 1,617 router
+markers, most of them M3 shorts against the rail via stacks, which sign-off
+counts as 349 shorts, 104 DRC markers and 35 LVS shorts. Timing misses by
+33.4 ps of setup at SS on 15 endpoints and by 0.9 ps of hold at FF on one.
+Every miss stands in `signoff/pending` with its figure. Flat timing across
+a hierarchy does not apply, because the block is flat.
 
 Every figure below names the run that made it. The runs are recorded in
 `runs/`, and `runs/runs.rst` holds the table of runs. Unless a row says
