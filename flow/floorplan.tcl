@@ -37,25 +37,13 @@ if {$::env(FLOORPLAN_STEP) eq "size"} {
     }
   }
 
-  # Utilization counts the synthesized cells and the macros, before taps
-  # and scan, so the 53% is measured on what synthesis delivered.
-  set utilization  0.53
-  set aspect_ratio 1.6
-  set core_area    [expr {($cell_area + $macro_area) / $utilization}]
-
-  # The margin leaves the pins room to reach the core on M4 and M5.
-  set margin 2.16
-
-  # The outline takes the aspect ratio, so the core height h solves
-  # (ratio * (h + 2 * margin) - 2 * margin) * h = area. Height rounds up to
-  # whole rows and width to whole sites.
-  set row_height 0.27
-  set site_width 0.054
-  set linear      [expr {2 * $margin * ($aspect_ratio - 1)}]
-  set height      [expr {(sqrt($linear * $linear + 4 * $aspect_ratio * $core_area) - $linear) / (2 * $aspect_ratio)}]
-  set core_height [expr {$row_height * ceil($height / $row_height - 1e-6)}]
-  set width       [expr {$aspect_ratio * ($core_height + 2 * $margin) - 2 * $margin}]
-  set core_width  [expr {$site_width * ceil($width / $site_width - 1e-6)}]
+  # The outline is fixed at RTL freeze, so that a later RTL change moves
+  # no pin or macro. It came from 53% utilization of the frozen netlist
+  # (6,124.5 um2 of cells, 12,680.4 um2 of macros) at 1.6:1, in whole rows
+  # and sites, with a 2.16 um margin for the pins on M4 and M5.
+  set margin      2.16
+  set core_width  239.760
+  set core_height 148.230
   set die_width   [expr {$core_width + 2 * $margin}]
   set die_height  [expr {$core_height + 2 * $margin}]
 

@@ -4,8 +4,8 @@
 
 kind = "block"
 kit = "asap7"
-# twice the planned 50,000 placed cells, as a ceiling
-cells = 100000
+# planned size; the size check allows 1.5 times this
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -92,3 +92,8 @@ min = 1000
 [[goal]]
 figure = "bench_load_hit_cycles"
 max = 8
+
+# Outline at RTL freeze: 53% starting utilization, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 37300
