@@ -54,6 +54,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload_mixed",
       "+test=latency",
       "+test=split",
       "+test=cancel",

@@ -133,6 +133,56 @@ listed below with the test or run that covers each one.
 |     | second has nowhere to wait.    |          | grant.                                 |                                    |
 +-----+--------------------------------+----------+----------------------------------------+------------------------------------+
 
+1.1 Address error acted on in cycle 2
+-------------------------------------
+
+The later change that acts on the address error from a register in cycle 2,
+and frees the unit at the end of that cycle, was reviewed in the same way and
+gave the three low-severity findings below (E1 to E3), none of which changes
+the effect of an operation.
+
++-----+--------------------------------+----------+----------------------------------------+------------------------------------+
+| ID  | Failing case                   | Severity | Fix                                    | Covered by                         |
++=====+================================+==========+========================================+====================================+
+| E1  | Specification section 5 states | low      | The table row gives the rule once. A   | ``errors`` run, faulting stores    |
+|     | in its table that a unit with  |          | unit with an address error is pending  | ahead of aliased accesses (E2).    |
+|     | an address error is not        |          | in its cycle 2, where it makes no      | Pipeline model once E3 is fixed.   |
+|     | pending, and in the text below |          | memory request, and a free unit is     |                                    |
+|     | it that the unit stays pending |          | never pending. The sentence after the  |                                    |
+|     | through its cycle 2, where it  |          | table is removed.                      |                                    |
+|     | can hold a younger access. A   |          |                                        |                                    |
+|     | bench or model built from the  |          |                                        |                                    |
+|     | table expects no hold.         |          |                                        |                                    |
++-----+--------------------------------+----------+----------------------------------------+------------------------------------+
+| E2  | A faulting indexed store to EA | low      | Specification section 5 gives the      | ``errors`` run, a faulting store   |
+|     | 0x0000_1000_0000_0040 gets its |          | compare width as EA[43:3]. Interface   | with its RB go 0 to 2 cycles late  |
+|     | RB go one cycle late, and an   |          | section 4.2 states that a faulting     | and a younger aliased load or      |
+|     | immediate load of PA 0x40      |          | access is compared on those bits and   | store, which must be done within   |
+|     | accepted in the next cycle     |          | that in its cycle 2 it can hold an     | five cycles of its own last go or  |
+|     | reaches cycle 2 with it. The   |          | overlapping younger access for one     | six of the store's, whichever is   |
+|     | RTL compares the doublewords   |          | cycle, which section 9.3 counts as     | later.                             |
+|     | on EA[43:3], a width that the  |          | contention. The cycle-2 sentence of    |                                    |
+|     | plan does not give, so the     |          | section 4.2 is put in terms of the     |                                    |
+|     | load is held one cycle and     |          | pins, because no read port is          |                                    |
+|     | gives a load_hit_cycles of 5.  |          | requested in cycle 2 in any case.      |                                    |
+|     | The interface orders accesses  |          |                                        |                                    |
+|     | by whole addresses, finds no   |          |                                        |                                    |
+|     | contention and expects 4. A    |          |                                        |                                    |
+|     | faulting split at              |          |                                        |                                    |
+|     | 0x0000_0FFF_FFFF_FFFC aliases  |          |                                        |                                    |
+|     | doubleword 0 in the same way.  |          |                                        |                                    |
++-----+--------------------------------+----------+----------------------------------------+------------------------------------+
+| E3  | The pipeline model still frees | low      | The model takes a faulting unit into   | ``make model``, pipeline model,    |
+|     | a faulting store at the end of |          | cycle 2 with its overlap bits written, | "access completes ahead of an      |
+|     | cycle 1, with no overlap bits  |          | pending and not requesting, and frees  | older overlapping access" and      |
+|     | and no pending flag in cycle   |          | it at the end of that cycle. It is run | "block does not drain without new  |
+|     | 2, while specification section |          | again and section 16.1 is updated. It  | work".                             |
+|     | 16 says that both models pass  |          | ran within 34 s of the 300 s limit on  |                                    |
+|     | with its rules and lists no    |          | two threads, so its time is checked    |                                    |
+|     | difference. No model checks    |          | and the model is cut down if it passes |                                    |
+|     | the hold of E1 and E2.         |          | the limit.                             |                                    |
++-----+--------------------------------+----------+----------------------------------------+------------------------------------+
+
 2 Covering tests
 ================
 

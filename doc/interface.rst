@@ -245,9 +245,13 @@ lines, which can then miss separately.
 An operation is an address error when any byte of its access has an address
 with bits 63:44 not all zero. Such an operation changes no memory, sends no
 miss request and writes no register, update forms included. Its unit frees at
-the end of cycle 1, and its bit of ``iss_fault`` is high for one cycle, the
-first in which its ``iss_busy`` bit is low. The error registers record it as
-given in section 12.3.
+the end of cycle 2, and its bit of ``iss_fault`` is high for one cycle, the
+first in which its ``iss_busy`` bit is low. The check is made in cycle 1 and
+acts from a register in cycle 2, in which the operation makes no memory
+access. Until it frees, the operation is ordered by its address bits 43:3
+alone, so it can hold a younger access to the same physical bytes for that
+one cycle (section 9.3). The error registers record it as given in section
+12.3.
 
 
 5 Issue handshake
@@ -376,7 +380,7 @@ Cycle   Pins
 
 A committed store is seen by every younger load and is carried by a later
 EVICT of its line. An operation with an address error shows cycles -1 and 0
-as above, and in cycle 2 its ``iss_busy`` bit is low and its ``iss_fault``
+as above, and in cycle 3 its ``iss_busy`` bit is low and its ``iss_fault``
 bit is high.
 
 9.3 Latency
@@ -395,7 +399,9 @@ c_go the cycle of its last operand go. A load hit with nothing contending has
 
 An operation meets no contention when each of its reads gets its go in the
 first cycle of the request, its access hits on both halves of a split, no
-older operation that it is ordered against (section 10) is unfinished, L0 has
+older operation that it is ordered against (section 10) is unfinished, no
+older operation with an address error matches its bytes in address bits 43:3
+in its cycle 2 (section 4.2), L0 has
 room for a store, and no fill-port command is in progress. Otherwise the
 operation waits, in cycle 0 for its reads and in cycle 2 for its memory
 access. An access that misses repeats cycles 2 to 4 after its line's FILL

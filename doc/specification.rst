@@ -79,6 +79,12 @@ for cycle 2 again once its line is filled. The cycle-2 loop from request
 through the ordering matrix and arbiter to the grant cannot be pipelined
 without a seventh stage.
 
+The address error check of cycle 1 is registered, and the unit acts on it in
+cycle 2. Its memory request is masked there, and it frees at the end of that
+cycle with its ``iss_fault`` pulse in cycle 3. Acting in cycle 1 put the EA
+adder, the 20-bit error reduction and the issue choice in series, which was
+the worst setup path of run R6 (-33.4 ps at SS).
+
 2.2 Throughput
 --------------
 
@@ -195,6 +201,16 @@ command while the store is in cycle 4 and while its L0 entry is valid, which
 puts the tag write no earlier than the fourth cycle after the merge. The
 dirty bits have no reset and are cleared by the tag clear (section 10.1).
 
+Within the 128-cycle sweep the cycle in which a given dirty bit is cleared
+makes no difference. No operation is accepted and ``fill_ready`` is low
+until the sweep ends, and the merge marks are reset, so during the sweep no
+bit is set and none is read. Every bit is therefore 0 when the sweep ends,
+whichever sweep step clears it, and the sweep compare is idle afterwards. A
+change of the step that clears one bit, such as the surviving mutant of
+``lsu_fill`` that clears set 90, way 1 at step 94, gives the same state as
+the design at the end of the sweep and in every later cycle, so no test at
+the ports can tell them apart.
+
 4.3 Wrappers
 ------------
 
@@ -229,12 +245,14 @@ State               Meaning
 ``has_ea[v]``       v has passed cycle 1.
 ``pending[v]``      v is busy and its access is not done. A load is done when
                     its read returns data in cycle 3, a store when its L0
-                    merge in cycle 4 is done. Address-error and free units
-                    are not pending. A cancelled unit stops being pending at
-                    the edge that frees it, which keeps the cancel input out
-                    of the cycle-2 loop.
+                    merge in cycle 4 is done. A unit with an address error
+                    is pending in its cycle 2, where it makes no memory
+                    request, and a free unit is never pending. A cancelled
+                    unit stops being pending at the edge that frees it,
+                    which keeps the cancel input out of the cycle-2 loop.
 ``overlap[u][v]``   The doubleword ranges of u and v intersect, counting both
-                    halves of a split. The bit is symmetric and registered.
+                    halves of a split and comparing EA bits 43:3 alone. The
+                    bit is symmetric and registered.
 ==================  ==========================================================
 
 The memory request of unit u is blocked in a cycle when
@@ -593,6 +611,21 @@ Core at 53% utilization                      241 x 150 um      36,200 um2
 The macros take 35% of the core. Taps, clock tree and repair buffers added
 after synthesis raise the utilization above its starting 53%.
 
+The outline was fixed at RTL freeze from the frozen netlist's 6,124.5 um2 of
+standard cells, and the flow now sets it as numbers, so that an RTL change
+made for timing closure moves no pin or macro. The core height solves the
+equation above with a 2.16 um margin on every side for the pins on M4 and M5,
+rounded up to whole 0.27 um rows, and the width follows from the 1.6:1
+outline in whole 0.054 um sites. The outline below must stay within the
+specification's limit of 37,300 um2.
+
+=============================  ==================  ==========
+Item                           Size                Area
+=============================  ==================  ==========
+Core                           239.760 x 148.230   35,540 um2
+Die (core and 2.16 um margin)  244.080 x 152.550   37,234 um2
+=============================  ==================  ==========
+
 13.2 Arrangement
 ----------------
 
@@ -731,13 +764,20 @@ spare time of cycle 3. The last fallback is a seventh stage with
 =========================
 
 The power grid is a mesh on M8 and M9, with stacked vias down to the M1 and
-M2 rails and to the macros' M4 power pins. Pairs of 0.288 um M7 straps every
-10.8 um carry the rails up to the mesh. Most of the static drop sits in the
-single-cut via stacks from the rails, but each stack also blocks M3 to M6
-over the rail, and at 5.4 um the stacks took about 40 % of the detailed
-router's time. At 10.8 um the drop read 2.65 % against 1.43 % at 5.4 um. M8 straps are 2 um pairs every 6 um and
-M9 straps 4 um every 10 um. The M9 straps are the block's
-supply pins. For the drop check the supply is fed at points on the M9
+M2 rails and to the macros' M4 power pins. M8 straps are 2 um pairs every
+6 um and M9 straps 4 um every 10 um. The M9 straps are the block's supply
+pins.
+
+The cell rails on M1 and M2 run horizontally, as do the M8 straps, so an M8
+strap never crosses a rail and cannot drop a via onto it. Vertical straps on
+a layer below M8 are needed to cross both. Pairs of 0.288 um M7 straps every
+10.8 um do this, and each crossing of an M7 strap with a rail carries a via
+stack from M2 to M7. M7 is the highest vertical layer under the mesh, so a
+strap there blocks no signal track of M3 to M6 between the stacks. The
+straps are thin and sparse because each stack blocks M3 to M6 over its rail.
+At 5.4 um the stacks took about 40 % of the detailed router's time, and at
+10.8 um the drop read 2.65 % against 1.43 %. Most of the static drop sits in
+the single-cut via stacks from the rails. For the drop check the supply is fed at points on the M9
 straps on a 50 um grid, which stand for the chip's bumps. Feeding the whole
 length of the straps would hide the drop of the mesh itself.
 
@@ -759,7 +799,9 @@ The 56 mW of the banks falls on their 11,235 um2, about 5 W/mm2. A 50 um
 square over the bank rows then draws about 12.5 mW, or 20 mA at 0.63 V, from
 its feed point. The M8 and M9 straps over the bank rows are sized for this
 current within the 3% limit. The standard-cell power comes from the
-sustained workload and adds to the macro power.
+sustained workload and adds to the macro power. The sign-off power figure counts each macro at
+its own Liberty power plus the fixed power of the table above, so its macro
+share is larger than the 66 mW listed here.
 
 
 16 Protocol model results
@@ -774,23 +816,29 @@ The fill, evict and miss messages are checked with the Murphi model
 package), compiles the C with ``-O2 -mcx16`` and runs it on four threads
 unless ``MODEL_THREADS`` is set. It fails on an error, on a log without
 rumur's summary and on a run longer than 300 s. It runs outside CI. Both
-models pass with the rules of this specification. Their results on two
-threads are given below. The run times vary with the load of the machine,
-whose load average was between 6 and 12 during these runs.
+models pass with the rules of this specification. Their results with rumur
+2025.02.02 from ``make model MODEL_THREADS=2`` are given below. The
+pipeline model was run three times and the message model once. The run
+times vary with the load of the machine, whose load average was between 6
+and 10 during these runs.
 
 +----------------------+------------------------------------+-----------+-------------+--------------+--------------+
 | Model                | Size                               | States    | Rules fired | Time         | Result       |
 +======================+====================================+===========+=============+==============+==============+
-| ``lsu_messages.m``   | 2 units, 1 set, 2 ways, 2 lines of | 574,408   | 3,153,740   | 29 to 34 s   | No error,    |
+| ``lsu_messages.m``   | 2 units, 1 set, 2 ways, 2 lines of | 574,408   | 3,153,740   | 19 s         | No error,    |
 |                      | 2 doublewords, 2 L0 entries        |           |             |              | liveness     |
 |                      |                                    |           |             |              | holds        |
 +----------------------+------------------------------------+-----------+-------------+--------------+--------------+
-| ``lsu_pipeline.m``   | 2 units, 3 doublewords of 2 bytes  | 1,136,725 | 9,295,223   | 242 to 266 s | No error     |
+| ``lsu_pipeline.m``   | 2 units, 3 doublewords of 2 bytes  | 1,188,699 | 9,623,990   | 168 to 170 s | No error     |
 |                      | in 2 lines of 2 sets, 2 L0 entries |           |             |              |              |
 +----------------------+------------------------------------+-----------+-------------+--------------+--------------+
 
-On two threads the pipeline model comes within 34 s of the 300 s limit of
-``make model``.
+The pipeline model gained 4.6% in states when the faulting unit was taken
+into cycle 2, which made no measurable difference to its time. The version
+before that change took 173 s in the same session against 242 to 266 s in
+earlier runs at a similar load, so the margin to the 300 s limit of ``make
+model`` depends on the machine more than on the model. A model that passes
+the limit is cut down as described below rather than given more time.
 
 Both models were cut to two units to stay within five minutes. With three
 units the message model reached about 5.7 million states in 114 s, and its
@@ -878,11 +926,13 @@ matrix with its same-cycle compare, the arbiter with its holds and the L0
 reservation, tag-only probes of whole-doubleword stores, the fill guard and
 store hold, the probe outcome with the outstanding-line table and replay, L0
 forwarding, merge and drain, dirty bits, FILL and EVICT timing, cancel and
-address errors. The L0 lookup is made in cycle 2, and an entry that drains
-at the edge of the match is dropped from it. A merge sets its dirty bit one
-cycle later. The probe of a unit cancelled in cycle 2 or 3 is still made,
-and its misses still enter the outstanding-line table. The properties are
-listed below.
+address errors. A unit with an address error passes cycle 1 like any other
+and writes its overlap bits there. In cycle 2 it is pending but makes no
+request, and it frees at the end of that cycle. The L0 lookup is made in
+cycle 2, and an entry that drains at the edge of the match is dropped from
+it. A merge sets its dirty bit one cycle later. The probe of a unit
+cancelled in cycle 2 or 3 is still made, and its misses still enter the
+outstanding-line table. The properties are listed below.
 
 +------------+------------------------------------------------------------------------+
 | Property   | Check                                                                  |
@@ -917,6 +967,10 @@ The pipeline model leaves out the points below.
   so the drain's three oldest entries are all of them.
 - Each line lives in way 0 of its own set, so replacement between ways and a
   line valid in two ways are left to the message model.
+- The only operation with an address error is a byte store whose EA bits
+  43:3 match doubleword 0. The order check leaves it out because it changes
+  no memory, so the model can hold a younger access behind it in cycle 2
+  but does not require that hold.
 - It has no update forms and no write port 1. Write port 0 appears only
   through the rule of one load a cycle.
 - It has no read-port presenters. An operand delay is a one-cycle stall of

@@ -491,7 +491,8 @@ begin
   reserved := reserved_entries();
   for r := 0 to NUM_UNITS - 1 do
     for u : unit_t do
-      if units[u].stage = C2 & rank(u) = r & !blocked(u) & !tags_busy then
+      if units[u].stage = C2 & !units[u].fault & rank(u) = r & !blocked(u)
+         & !tags_busy then
         alias unit : units[u] do
         eligible := pipes + halves(unit.address) <= 2;
         if unit.store then
@@ -765,19 +766,19 @@ begin
         next_stage[u] := C1;
       endif;
     case C1:
+      next_stage[u] := C2;
+      for v : unit_t do
+        if v != u & (units[v].stage = C1 | has_ea(v)) then
+          unit.overlap[v] := overlaps(unit.address, units[v].address);
+          units[v].overlap[u] := unit.overlap[v];
+        endif;
+      endfor;
+    case C2:
+      -- A faulting unit makes no request, but it stays pending through
+      -- cycle 2 with its overlap bits, so it can hold a younger access.
       if unit.fault then
         next_stage[u] := FREE;
-      else
-        next_stage[u] := C2;
-        for v : unit_t do
-          if v != u & (units[v].stage = C1 | has_ea(v)) then
-            unit.overlap[v] := overlaps(unit.address, units[v].address);
-            units[v].overlap[u] := unit.overlap[v];
-          endif;
-        endfor;
-      endif;
-    case C2:
-      if granted[u] then
+      elsif granted[u] then
         next_stage[u] := C3;
       endif;
     case WAITING:

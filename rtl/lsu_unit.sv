@@ -78,6 +78,8 @@ module lsu_unit
   logic                    in_operands;
   logic                    cancellable;
   logic                    cancelled;
+  logic                    address_fault;
+  logic                    request_flag;
   logic                    request_kept;
   logic                    pending_kept;
   logic                    pending_without_ea_kept;
@@ -300,12 +302,11 @@ module lsu_unit
         if (operands_done)
           state_kept = UNIT_ADDRESS;
       UNIT_ADDRESS:
-        if (address_error)
-          state_kept = UNIT_IDLE;
-        else
-          state_kept = UNIT_REQUEST;
+        state_kept = UNIT_REQUEST;
       UNIT_REQUEST:
-        if (grant)
+        if (address_fault)
+          state_kept = UNIT_IDLE;
+        else if (grant)
           state_kept = UNIT_PROBE;
       UNIT_PROBE:
         if (missing && replay)
@@ -331,22 +332,29 @@ module lsu_unit
   assign cancelled   = cancel & cancellable;
   assign state_next  = unit_state_t'(cancelled ? ((in_operands & presented_left) ? UNIT_RETIRE : UNIT_IDLE) : state_kept);
 
+  // The address check of cycle 1 acts from its own register in cycle 2,
+  // where it masks the request and frees the unit. This keeps the adder out
+  // of the issue choice and of the state and flag registers. The register
+  // is set only for a unit that moves on to REQUEST, so it needs no decode.
+  //
   // The busy and fault pins have registers of their own, to meet the west
   // output budget, and the copies feed the ordering matrix and the error
   // record. Synthesis must keep the copies apart from the pin registers.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      state      <= UNIT_IDLE;
-      busy       <= 1'b0;
-      busy_copy  <= 1'b0;
-      fault      <= 1'b0;
-      fault_copy <= 1'b0;
+      state         <= UNIT_IDLE;
+      address_fault <= 1'b0;
+      busy          <= 1'b0;
+      busy_copy     <= 1'b0;
+      fault         <= 1'b0;
+      fault_copy    <= 1'b0;
     end else begin
-      state      <= state_next;
-      busy       <= ~free_next;
-      busy_copy  <= ~free_next;
-      fault      <= in_address & address_error & ~cancel;
-      fault_copy <= in_address & address_error & ~cancel;
+      state         <= state_next;
+      address_fault <= in_address & address_error & ~cancel;
+      busy          <= ~free_next;
+      busy_copy     <= ~free_next;
+      fault         <= address_fault & ~cancel;
+      fault_copy    <= address_fault & ~cancel;
     end
   end
 
@@ -360,21 +368,27 @@ module lsu_unit
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      in_request         <= 1'b0;
+      request_flag       <= 1'b0;
       pending            <= 1'b0;
       pending_without_ea <= 1'b0;
     end else begin
-      in_request         <= request_kept & ~cancelled;
+      request_flag       <= request_kept & ~cancelled;
       pending_without_ea <= pending_without_ea_kept & ~cancelled;
       pending            <= pending_kept & ~cancelled;
     end
   end
 
+  // A faulting unit keeps its request flag and stays pending through cycle
+  // 2. Its request is masked here, one gate ahead of the arbiter, and its
+  // pending bit can only hold a younger unit for that one cycle.
+  assign in_request = request_flag & ~address_fault;
+
   // Freeing, written flat so that the late cancel and go inputs enter last
   // on their way to the issue choice
   assign free_next = ((state == UNIT_IDLE) & ~accept)
                    | in_finish
-                   | (in_address & (cancel | address_error))
+                   | address_fault
+                   | (in_address & cancel)
                    | (((state == UNIT_REQUEST) | in_probe | (state == UNIT_WAIT)) & cancel)
                    | ((((state == UNIT_OPERANDS) & cancel) | (state == UNIT_RETIRE)) & ~presented_left);
 

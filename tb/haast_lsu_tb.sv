@@ -686,6 +686,15 @@ module haast_lsu_tb;
                      iss_ready, iss_unit, iss_busy, enable_now));
   endfunction
 
+  // Unit with an address error in its cycle 2, if any
+  function automatic lsu_op fault_in_cycle_2();
+    foreach (active[i])
+      if (active[i].fault && !active[i].cancelled && active[i].all_retired() &&
+          cycle == active[i].last_go() + 2)
+        return active[i];
+    return null;
+  endfunction
+
   // Requests appear on each port in program order, held until their go
   function automatic void check_read_ports();
     lsu_op     op;
@@ -696,7 +705,12 @@ module haast_lsu_tb;
           fail($sformatf("rp%0d request for r%0d withdrawn or changed before its go", k, prev_rp_reg[k]));
       end else if (rp_req[k]) begin
         if (waiting_count(k) == 0) begin
-          fail($sformatf("rp%0d request for r%0d with no unit waiting", k, rp_reg[k]));
+          op = fault_in_cycle_2();
+          if (op != null)
+            fail($sformatf("rp%0d request for r%0d in cycle 2 of %s, which has an address error",
+                           k, rp_reg[k], op.describe()));
+          else
+            fail($sformatf("rp%0d request for r%0d with no unit waiting", k, rp_reg[k]));
           port_owner[k] = null;
         end else begin
           op = waiting_head(k);
@@ -761,9 +775,9 @@ module haast_lsu_tb;
         end else if (op.cancelled && cycle >= cancel_free_cycle(op)) begin
           op.flagged = 1;
           fail($sformatf("%s still busy %0d cycles after its cancel", op.describe(), cycle - op.cancel_cycle));
-        end else if (!op.cancelled && op.fault && op.all_retired() && cycle >= op.last_go() + 2) begin
+        end else if (!op.cancelled && op.fault && op.all_retired() && cycle >= op.last_go() + 3) begin
           op.flagged = 1;
-          fail($sformatf("%s has an address error but its unit did not free in cycle 2", op.describe()));
+          fail($sformatf("%s has an address error but its unit did not free at the end of cycle 2", op.describe()));
         end else if (!op.cancelled && op.isolated && op.all_retired() && cycle >= op.last_go() + 5) begin
           op.flagged = 1;
           fail($sformatf("%s without contention not done 4 cycles after its last go", op.describe()));
@@ -790,8 +804,8 @@ module haast_lsu_tb;
                          op.describe(), op.cancel_cycle, cycle, cancel_free_cycle(op)));
       end else if (op.fault) begin
         count_faults++;
-        if (!op.all_retired() || cycle != op.last_go() + 2)
-          fail($sformatf("%s freed %0d cycles after its last go, expected 2 for an address error",
+        if (!op.all_retired() || cycle != op.last_go() + 3)
+          fail($sformatf("%s freed %0d cycles after its last go, expected 3 for an address error",
                          op.describe(), cycle - op.last_go()));
         expect_fault[op.unit] = 1;
         if (fault_number == 0)
@@ -1972,6 +1986,69 @@ module haast_lsu_tb;
     if (rate < 1000)
       fail($sformatf("sustained rate %0d operations per 1000 cycles over %0d cycles, below one a cycle",
                      rate, window_end - window_start));
+    finish_test();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: sustained workload without address rules
+  // ----------------------------------------------------------------------
+
+  // The phases of the workload with any size, offset and distance between
+  // overlapping accesses. Ordering waits and bank conflicts are allowed, so
+  // the rate is reported and not judged. The line after the last set of
+  // each tag is warmed as well, so that every split across a line hits.
+  task automatic test_workload_mixed();
+    bit [37:0] lines [$];
+    lsu_op     ops [$];
+    lsu_op     op;
+    bit [37:0] line;
+    int        phase_lengths [3] = '{900, 800, 900};
+    int        total;
+    int        phase_kind;
+    int        size;
+    int        doubleword;
+    bit        store;
+    longint    window_start;
+    longint    window_end;
+    longint    rate;
+    total = phase_lengths[0] + phase_lengths[1] + phase_lengths[2];
+
+    cycle_limit = 16000;
+    for (int s = 0; s < 32; s++)
+      lines.push_back(line_of(TAG_WORK_A, s));
+    for (int s = 16; s < 48; s++)
+      lines.push_back(line_of(TAG_WORK_B, s));
+    foreach (lines[i])
+      warm_line(lines[i]);
+    warm_line(line_of(TAG_WORK_A, 32));
+    warm_line(line_of(TAG_WORK_B, 48));
+    wait_quiet(16);
+
+    for (int i = 0; i < total; i++) begin
+      phase_kind = i < phase_lengths[0] ? 0 : (i < phase_lengths[0] + phase_lengths[1] ? 1 : 2);
+      store      = phase_kind == 1 || rng.chance(45);
+      size       = rng.below(4);
+      line       = lines[rng.below(lines.size())];
+      doubleword = rng.below(8);
+      if (i >= 1 && rng.chance(25)) begin
+        op         = ops[i - rng.range(1, i < 6 ? i : 6)];
+        line       = op.ea[43:6];
+        doubleword = int'(op.ea[5:3]);
+      end
+      op = make_op(store, size, {20'd0, line, 3'(doubleword), 3'(rng.below(8))});
+      op.update = phase_kind == 2 && rng.chance(35);
+      ops.push_back(op);
+    end
+
+    foreach (ops[i])
+      issue_queue.push_back(ops[i]);
+    wait_ops(ops);
+
+    // steady-state rate
+    window_start = ops[100].accept_cycle;
+    window_end   = ops[total - 100].accept_cycle;
+    rate         = (longint'(total - 200) * 1000) / (window_end - window_start);
+    $display("FIGURE ops_per_kcycle_mixed %0d", rate);
     finish_test();
   endtask
 
@@ -3597,10 +3674,15 @@ module haast_lsu_tb;
 
   task automatic test_errors();
     lsu_op     op;
+    lsu_op     older;
+    lsu_op     younger;
     lsu_op     ops [$];
     bit [63:0] bad [6];
+    bit [63:0] ea;
     bit [31:0] data;
     bit        error;
+    longint    latest;
+    int        size;
 
     cycle_limit = 40000;
     for (int s = 64; s < 68; s++)
@@ -3691,12 +3773,54 @@ module haast_lsu_tb;
     wait_quiet(8);
     check_error_registers("two errors in one cycle");
 
-    // cancelled error
-    op = make_op(1, 3, bad[2]);
-    op.cancel_offset = 1;
-    run_alone(op);
+    // An address error stays pending through its cycle 2 and is ordered
+    // by address bits 43:3, so a younger access to the same bytes whose
+    // cycle 2 meets it is held there for one cycle at most. One to other
+    // bytes is not held once the error has its EA.
+    for (int delay = 0; delay < 3; delay++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int apart = 0; apart < 2; apart++) begin
+          ea    = address_of(TAG_ERROR, 64 + kind, rng.below(8), 0);
+          older = make_op(kind != 1, 3, ea | 64'h0000_1000_0000_0000);
+          older.indexed     = 1;
+          older.go_delay[1] = delay;
+          older.aim(ea | 64'h0000_1000_0000_0000);
+          if (apart)
+            ea = {ea[63:6], ea[5:3] + 3'(rng.range(1, 7)), 3'd0};
+          size    = rng.below(4);
+          younger = make_op(kind != 0, size, ea + 64'((rng.below(8) >> size) << size));
+          younger.indexed = 0;
+          younger.aim(younger.ea);
+          ops.delete();
+          ops.push_back(older);
+          ops.push_back(younger);
+          wait_quiet(14);
+          foreach (ops[i])
+            issue_queue.push_back(ops[i]);
+          wait_ops(ops);
+          latest = younger.last_go() + 5;
+          if (older.last_go() + 6 > latest && !(apart && delay < 2))
+            latest = older.last_go() + 6;
+          if (younger.accept_cycle != older.accept_cycle + 1)
+            fail($sformatf("%s accepted %0d cycles after %s, planned 1",
+                           younger.describe(), younger.accept_cycle - older.accept_cycle, older.describe()));
+          else if (younger.done_cycle > latest)
+            fail($sformatf("%s done in cycle %0d behind %s, held past the error's cycle 2 (latest %0d)",
+                           younger.describe(), younger.done_cycle, older.describe(), latest));
+        end
     wait_quiet(8);
-    check_error_registers("cancelled error");
+    check_error_registers("errors ahead of aliased accesses");
+
+    // cancelled error, in cycles 0 to 2
+    for (int offset = 0; offset < 3; offset++) begin
+      op = make_op(offset % 2, 3, bad[2]);
+      op.cancel_offset = offset;
+      run_alone(op);
+      if (!op.cancelled)
+        fail($sformatf("%s was meant to be cancelled in its cycle %0d", op.describe(), offset));
+      wait_quiet(8);
+      check_error_registers($sformatf("error cancelled in cycle %0d", offset));
+    end
 
     // Every unit and form, each recorded alone. CTRL leaves one unit
     // enabled, so the error comes from that unit.
@@ -4027,16 +4151,17 @@ module haast_lsu_tb;
 
     start_up();
     case (test_name)
-      "workload":   test_workload();
-      "latency":    test_latency();
-      "split":      test_split();
-      "cancel":     test_cancel();
-      "order":      test_order();
-      "fill_evict": test_fill_evict();
-      "errors":     test_errors();
-      "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
-      "random":     test_random();
+      "workload":       test_workload();
+      "workload_mixed": test_workload_mixed();
+      "latency":        test_latency();
+      "split":          test_split();
+      "cancel":         test_cancel();
+      "order":          test_order();
+      "fill_evict":     test_fill_evict();
+      "errors":         test_errors();
+      "reset_core":     test_reset_core();
+      "reset_apb":      test_reset_apb();
+      "random":         test_random();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;

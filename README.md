@@ -140,7 +140,11 @@ Open:
 The RTL is frozen at commit 72d020c (the enables of the immediate and fill
 beat registers, taken off the late valid inputs after clock-tree run C1).
 Later RTL changes need a reason from a report, a review or a failing test,
-and each is listed here with that reason. None has been made since.
+and each is listed here with that reason.
+
+| Change | Reason |
+|---|---|
+| An address error acts from a register in cycle 2: the unit's request is masked there and it frees at the end of cycle 2, with its `iss_fault` pulse in cycle 3 (`rtl/lsu_unit.sv`; interface specification, section 4.2) | Run R6's worst setup path at SS, -33.4 ps (`runs/reports/R6_setup_func_SS.rpt`): from `gen_unit[5].u_unit.operand_b[14]_reg` through the EA adder (XNOR and carry chain) and the OR and AND reduction of the error check into the free term of the issue choice, `u_issue.iss_unit[0]_reg`, 27 SLVT cells. All 15 failing endpoints (`iss_unit`, `named`, `ready_copy`, and the unit's state and request flags) lay behind that check. |
 
 ## Tools
 
