@@ -176,6 +176,7 @@ if {$::env(CTS_STEP) eq "tree"} {
 # The scan enable is freed while repairing, so that the shift paths from
 # each flip-flop to the next one's scan input get hold repair too.
 unset_case_analysis [get_ports scan_en]
+set_sram_hold_margin
 
 set hold_margin 15
 

@@ -124,20 +124,11 @@ set swap_file $flow_dir/eco_swaps.txt
 # on a fresh copy of the routed database (ECO_STEP final), where a plain
 # change of master keeps them.
 if {$::env(ECO_STEP) eq "swaps"} {
-  proc connections {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend pins [[$iterm getMTerm] getName] [$net getName]
-      }
-    }
-    return $pins
-  }
+  source flow/eco_pins.tcl
   foreach inst [$block getInsts] {
     set master([$inst getName]) [[$inst getMaster] getName]
-    set pins([$inst getName]) [connections $inst]
   }
+  set pins [pin_nets $block]
   set db [ord::get_db]
 
   # The global router follows every swap and stops with signal 11
@@ -163,13 +154,11 @@ if {$::env(ECO_STEP) eq "swaps"} {
       if {[footprint $now] ne [footprint $master($name)]} {
         error "ECO: $name went from $master($name) to $now, another layout"
       }
-      if {[connections $inst] ne $pins($name)} {
-        error "ECO: the pins of $name changed nets"
-      }
       if {$now ne $master($name)} {
         lappend swapped $inst
       }
     }
+    check_pin_nets $block $pins
     read_both $flow_dir/6_2_routed.spef
 
     # The swaps ignore hold, and a faster cell shortens every path through
@@ -387,7 +376,6 @@ if {[llength $swaps]} {
   set_thread_count $::env(THREADS)
   detailed_route \
     -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
     -verbose 1
 
   check_antennas -report_file $report_dir/antenna_eco.rpt

@@ -9,10 +9,6 @@ DONT_USE  ?= $(BUILD)/cells/dont_use.txt
 # ECO edits (flow/eco.tcl): 0 none, 1 Vt swaps, 2 sizing and hold buffers
 ECO_REPAIR ?= 1
 
-# Three detailed-route iterations (0 to 2) keep a whole pass within one
-# working session while the router does not converge.
-DROUTE_END_ITER ?= 2
-
 OPENROAD  := openroad -no_splash -exit
 ODB_PY    := openroad -python -no_splash -exit
 FLOW_ENV  := THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) \
@@ -56,11 +52,11 @@ $(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
 	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/route.tcl
 
 $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
-	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl -- DROUTE_END_ITER=$(DROUTE_END_ITER)
+	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
 	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl flow/eco.tcl flow/picture.py \
-	  -- ECO_REPAIR=$(ECO_REPAIR) DROUTE_END_ITER=$(DROUTE_END_ITER)
+	  -- ECO_REPAIR=$(ECO_REPAIR)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(FLOW_DIR)/6_final.def flow/settings.tcl
@@ -120,14 +116,16 @@ $(FLOW_DIR)/6_1_global.odb: $(FLOW_DIR)/global_route.stamp
 	$(call run,ROUTE_STEP=global $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_1_global.log)
 
 $(FLOW_DIR)/6_2_routed.odb: $(FLOW_DIR)/detail_route.stamp
-	$(call run,ROUTE_STEP=detail DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_2_detail.log)
+	$(call run,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl,$(FLOW_DIR)/6_2_detail.log)
+	@scripts/route_iterations.sh $(FLOW_DIR)/6_2_detail.log > $(FLOW_DIR)/reports/route_iterations.txt
+	@cat $(FLOW_DIR)/reports/route_iterations.txt
 
 # Last setup and hold misses are repaired on the routed database, and the
 # fill goes in after that.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/eco.stamp
 	$(call run,$(OPENROAD) flow/extract.tcl,$(FLOW_DIR)/6_3_extract.log)
-	$(call run,ECO_STEP=swaps ECO_REPAIR=$(ECO_REPAIR) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco_swaps.log)
-	$(call run,ECO_STEP=final ECO_REPAIR=$(ECO_REPAIR) DROUTE_END_ITER=$(DROUTE_END_ITER) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
+	$(call run,ECO_STEP=swaps ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco_swaps.log)
+	$(call run,ECO_STEP=final ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
 
 # ----------------------------------------------------------------------
 # GDS

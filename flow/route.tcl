@@ -65,16 +65,29 @@ if {$step eq "global"} {
   # input-port paths up to 6.4 ps worse than the routed estimate after
   # this repair, so hold keeps 15 ps.
   unset_case_analysis [get_ports scan_en]
+  set_sram_hold_margin
 
   # The incremental route after repair moves enough wires to undo most of
   # the repair: run R5's repair ended at +0.02 ps and its routed estimate
   # at -85.6 ps. A second round on the rerouted estimate kept it (run G6,
   # -2.4 ps).
+  #
+  # Each incremental session holds only the legalisation, as the resizer
+  # routes its own changes. With the repair inside the session, run R7's
+  # first round stopped at its end with GRT-0228 (an edge usage wrapped to
+  # 65535).
   foreach round {1 2} {
-    global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental \
+      -guide_file $flow_dir/route.guide \
+      -congestion_report_file $report_dir/congestion_design_$round.rpt
+
+    estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin 15
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental \
       -guide_file $flow_dir/route.guide \
@@ -120,12 +133,11 @@ if {$step eq "global"} {
 
   read_guides $flow_dir/route.guide
 
-  # DROUTE_END_ITER bounds the router's iterations, so that a run that no
-  # longer converges still writes its database for sign-off.
+  # The router runs its whole schedule. Bounded at three iterations in run
+  # R6 it left 1,617 markers; run D7 fell to 2 by the sixth.
   set_thread_count $::env(THREADS)
   detailed_route \
     -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITER) \
     -verbose 1
 
   check_antennas -report_file $report_dir/antenna.rpt

@@ -114,3 +114,21 @@ proc set_estimate_rc {} {
   source $::rc_script
   set_wire_rc -clock -layer $::clock_rc_layer
 }
+
+# ----------------------------------------------------------------------
+# SRAM hold margin
+# ----------------------------------------------------------------------
+
+# The SRAM view is typical-only and carries the 10% derate, and run R6
+# signed off one write-data pin at -0.9 ps after repair with a 15 ps
+# margin. Repair therefore sees 10 ps more hold uncertainty at the SRAM
+# clock pins than the constraints' 8 ps, which gives their inputs 25 ps.
+set sram_hold_uncertainty 18
+
+proc set_sram_hold_margin {} {
+  set srams [get_cells -filter "ref_name =~ fakeram*"]
+  if {[llength $srams] != 20} {
+    error "found [llength $srams] SRAMs, expected 20"
+  }
+  set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins -of_objects $srams -filter "name == clk"]
+}
