@@ -639,7 +639,10 @@ keeps a load's way select local. The crossbar spine runs east to west between
 the rows. The align stage and the write-port registers stand at the east
 edge. Fill, evict and miss registers stand above the north row and feed each
 column from the north. Macros keep R0 or MY, so their M4 pins stay on a
-vertical edge.
+vertical edge. The two tag macros of a pipe stand 2.16 um apart, because
+the lowest pin of a ``fakeram7_128x64`` lies 48 nm above its lower edge,
+which is within M4 spacing of an abutted macro below it. The outer half of
+each pipe stands out of its bank row by that gap.
 
 A row of eight banks is 133.8 um wide, which leaves about 107 um of the
 width for the west column, the tag macros and the pin channels. The two rows

@@ -126,10 +126,15 @@ def place(inst, orient, x, y):
 # ----------------------------------------------------------------------
 
 # Pipe 0 holds the west end of the north row and pipe 1 that of the south
-# row, pins to the west where the pipes' lookup logic stands.
+# row, pins to the west where the pipes' lookup logic stands. The halves of
+# a pipe stand one step apart. Abutted, the lowest pin of the upper half
+# lies 48 nm above the lower half's M4 edge, and the router left one M4
+# spacing marker at that pin on each pipe through its whole schedule (runs
+# D7 and R7). The outer half moves out, so the bank rows stay in place.
+TAG_GAP = Y_STEP
 for half in range(2):
-    place(tags[(0, half)], "R0", west_edge, north_edge + (1 - half) * tag_height)
-    place(tags[(1, half)], "R0", west_edge, south_edge - (half + 1) * tag_height)
+    place(tags[(0, half)], "R0", west_edge, north_edge + (1 - half) * (tag_height + TAG_GAP))
+    place(tags[(1, half)], "R0", west_edge, south_edge - (half + 1) * tag_height - half * TAG_GAP)
 
 # ----------------------------------------------------------------------
 # Bank pairs

@@ -16,7 +16,7 @@ if {$step eq "global"} {
 }
 read_libraries {ss ff}
 set_dont_use $dont_use_cells
-source $rc_script
+set_routed_rc
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -76,6 +76,12 @@ if {$step eq "global"} {
   # routes its own changes. With the repair inside the session, run R7's
   # first round stopped at its end with GRT-0228 (an edge usage wrapped to
   # 65535).
+  #
+  # With the fitted layer values, the extracted setup slack of run R7's
+  # worst 100 paths was still 43 ps under the estimate on average (median
+  # 41 ps, run G7), so setup is repaired to that margin here.
+  set setup_margin 40
+
   foreach round {1 2} {
     repair_design -slew_margin 20 -cap_margin 10
     global_route -start_incremental
@@ -85,7 +91,7 @@ if {$step eq "global"} {
       -congestion_report_file $report_dir/congestion_design_$round.rpt
 
     estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin 15
     global_route -start_incremental
     detailed_placement

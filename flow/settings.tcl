@@ -123,12 +123,42 @@ proc set_estimate_rc {} {
 # signed off one write-data pin at -0.9 ps after repair with a 15 ps
 # margin. Repair therefore sees 10 ps more hold uncertainty at the SRAM
 # clock pins than the constraints' 8 ps, which gives their inputs 25 ps.
-set sram_hold_uncertainty 18
+# An uncertainty set on a pin replaces the clock's for both checks, so the
+# setup figure is set there again. Run R7 set the hold figure alone and
+# repaired the SRAM write-data paths without their 35 ps (run G7).
+set sram_hold_uncertainty  18
+set sram_setup_uncertainty 35
 
 proc set_sram_hold_margin {} {
   set srams [get_cells -filter "ref_name =~ fakeram*"]
   if {[llength $srams] != 20} {
     error "found [llength $srams] SRAMs, expected 20"
   }
-  set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins -of_objects $srams -filter "name == clk"]
+  set clock_pins [get_pins -of_objects $srams -filter "name == clk"]
+  set_clock_uncertainty -setup $::sram_setup_uncertainty $clock_pins
+  set_clock_uncertainty -hold $::sram_hold_uncertainty $clock_pins
+}
+
+# ----------------------------------------------------------------------
+# Global-route parasitics
+# ----------------------------------------------------------------------
+
+# Resistance (kohm/um) and capacitance (fF/um) of each signal layer, fitted
+# to the extracted routed database of run R7 (run G7). The platform's
+# figures put M4, M6 and M7 up to 22 % under the extraction and M2 21 %
+# over it.
+set routed_layer_rc {
+  M2 0.0345 0.145
+  M3 0.0333 0.135
+  M4 0.0207 0.216
+  M5 0.0186 0.165
+  M6 0.0137 0.205
+  M7 0.0118 0.180
+}
+
+proc set_routed_rc {} {
+  source $::rc_script
+  foreach {layer resistance capacitance} $::routed_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
 }

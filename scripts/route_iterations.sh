@@ -7,30 +7,34 @@ set -euo pipefail
 
 log=$1
 
-# Each "Start Nth optimization iteration" is followed by its own
-# "Number of violations" line. A log without them, or with an iteration
-# left unfinished, fails.
+# Every pass of the router ends with a "Number of violations" line, but
+# it names only some passes in a "Start Nth optimization iteration" line
+# and skips numbers of its schedule, so the passes are counted here and
+# the router's number is shown where it gave one. A log without the end of
+# detailed routing fails.
 awk '
+  BEGIN {
+    named = "-"
+    printf "%-6s %-10s %s\n", "Pass", "Iteration", "Markers"
+  }
   /Start [0-9]+(st|nd|rd|th) optimization iteration/ {
     match($0, /Start [0-9]+/)
-    iteration = substr($0, RSTART + 6, RLENGTH - 6)
-    open = 1
-    started++
+    named = substr($0, RSTART + 6, RLENGTH - 6)
   }
-  /Number of violations = [0-9]+/ && open {
+  /Number of violations = [0-9]+/ {
     match($0, /= [0-9]+/)
     markers = substr($0, RSTART + 2, RLENGTH - 2)
-    printf "%-10s %s\n", iteration, markers
-    open = 0
-    finished++
+    printf "%-6d %-10s %s\n", count, named, markers
+    named = "-"
+    count++
     last = markers
   }
-  BEGIN { printf "%-10s %s\n", "Iteration", "Markers" }
+  /Complete detail routing/ { complete = 1 }
   END {
-    if (started == 0 || started != finished) {
-      printf "route_iterations: %d iterations started, %d finished\n", started, finished > "/dev/stderr"
+    if (count == 0 || !complete) {
+      printf "route_iterations: %d passes read, detail routing %s\n", count, complete ? "complete" : "not complete" > "/dev/stderr"
       exit 1
     }
-    printf "Final      %s\n", last
+    printf "Final  %-10s %s\n", "", last
   }
 ' "${log}"
