@@ -43,6 +43,9 @@ not exist. The record of each run is in the file named in its first column.
    G6 (in ``R5_route_changes.rst``)     665e16e  global route   -2.4     -0.005   +15.0     0         \-      20,554
    ``R6_second_repair_round.rst`` (R6)  4c0b593  sign-off       -33.4    -0.261   -0.9      0         1,617   20,554
    ``P7_ci_dry_run.rst`` (P7)           acffe2d  placement      0.0      0.0      \-        \-        \-      19,942
+   ``D7_unbounded_detailed...`` (D7)    4c0b593  detail route   \-       \-       \-        0         2       \-
+   ``R7_closure_pass.rst`` (R7)         fe27053  sign-off       -0.2     -0.0002  +4.3      0         2       20,582
+   ``G7_estimate_correlation.rst``      fe27053  global route   -55.5    -8.01    \-        0         \-      20,582
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -105,3 +108,13 @@ Notes on the table:
   the router's after iteration 2. ``runs/signoff.csv`` holds its figures.
 - P7 is the test command from a fresh clone on the replacement machine, at
   eight threads; its record gives the time of each step.
+- D7 is R6's global-route database routed again with the router's whole
+  schedule. Its DRC count is the router's after its last pass; its
+  database was lost with the machine.
+- R7 is ``make signoff`` on a copy of the working tree of fe27053 with the
+  changes that landed in f134041 to 3f6168e; its global-route stage was run
+  a second time after GRT-0228 stopped the first. Its timing and hold are
+  sign-off's, and its DRC count is the router's after its last pass.
+- G7 reads R7's global-route database with the fitted layer values and the
+  SRAM setup uncertainty restored; its timing is that estimate, without
+  repair.
