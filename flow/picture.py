@@ -44,7 +44,7 @@ KINDS = {
     "sequential": (0x60B060, 0x60B060, 0),
     "tap":        (0x505050, 0x505050, 0),
     "macro":      (0xB04040, 0xFF8080, 0),
-    "wire":       (0xC0A0E0, 0xC0A0E0, 9),
+    "wire":       (0xE0C0FF, 0xE0C0FF, 5),
     "pin":        (0xFFFF40, 0xFFFF40, 0),
     "die":        (0x000000, 0xFFFFFF, 1),
 }
@@ -75,9 +75,10 @@ for index in source.layer_indexes():
     elif info.name in ("M4.PIN", "M5.PIN"):
         cell.shapes(layers["pin"]).insert(top.shapes(index))
 
-    # Of a routed block only the upper signal layers are drawn, where the
-    # clock tree and the long cross-die wires run.
-    elif info.name.split(";")[0] in ("M5", "M6", "M7") and "SPECIAL" not in info.name:
+    # Of a routed block only the top signal layer is drawn, thin and
+    # stippled, so that the cells and macros stay visible under it. M7
+    # carries the clock trunks and the long cross-die wires.
+    elif info.name.split(";")[0] == "M7" and "SPECIAL" not in info.name:
         cell.shapes(layers["wire"]).insert(top.shapes(index))
 cell.shapes(layers["die"]).insert(top.bbox())
 
@@ -94,6 +95,8 @@ for kind, (fill, frame, pattern) in KINDS.items():
     node.fill_color = fill
     node.frame_color = frame
     node.dither_pattern = pattern
+    if kind == "wire":
+        node.width = 0
     view.insert_layer(view.end_layers(), node)
 
 view.set_config("background-color", "#000000")
