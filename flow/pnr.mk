@@ -14,11 +14,12 @@ ODB_PY    := openroad -python -no_splash -exit
 FLOW_ENV  := THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) \
              FUNC_SDC=$(FUNC_SDC) DONT_USE=$(DONT_USE)
 
-.PHONY: floorplan pdn place cts global-route detail-route route gds check-floorplan test-floorplan-check FORCE
+.PHONY: floorplan pdn place place-global cts global-route detail-route route gds check-floorplan test-floorplan-check FORCE
 
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
 pdn:          $(FLOW_DIR)/3_pdn.odb
 place:        $(FLOW_DIR)/4_place.odb
+place-global: $(FLOW_DIR)/4_3_legal.odb
 cts:          $(FLOW_DIR)/5_cts.odb
 global-route: $(FLOW_DIR)/6_1_global.odb
 detail-route: $(FLOW_DIR)/6_2_routed.odb
@@ -89,12 +90,18 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.stamp
 # Placement
 # ----------------------------------------------------------------------
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.stamp
+$(FLOW_DIR)/4_3_stitched.odb: $(FLOW_DIR)/place.stamp
 	$(call run,$(ODB_PY) flow/scan.py swap $(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/4_1_scan.odb,$(FLOW_DIR)/4_1_scan.log)
 	$(call run,PLACE_STEP=global $(OPENROAD) flow/place.tcl,$(FLOW_DIR)/4_2_global.log)
 	$(call run,$(ODB_PY) flow/scan.py stitch $(FLOW_DIR)/4_2_global.odb $(FLOW_DIR)/4_3_stitched.odb \
 	  $(FLOW_DIR)/scan_chains.txt,$(FLOW_DIR)/4_3_stitch.log)
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_3_stitched.odb
 	$(call run,PLACE_STEP=repair $(OPENROAD) flow/place.tcl,$(FLOW_DIR)/4_4_repair.log)
+
+# CI stops at global placement and checks a legal copy of it
+$(FLOW_DIR)/4_3_legal.odb: $(FLOW_DIR)/4_3_stitched.odb flow/legalize.tcl
+	$(call run,$(OPENROAD) flow/legalize.tcl,$(FLOW_DIR)/4_3_legalize.log)
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -153,7 +160,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp
 # Floorplan and scan targets
 # ----------------------------------------------------------------------
 
-check-floorplan: $(FLOW_DIR)/4_place.odb
+# The checks of the placed design read PLACED_ODB, which CI sets to the
+# legal copy of the global placement.
+PLACED_ODB ?= $(FLOW_DIR)/4_place.odb
+
+check-floorplan: $(PLACED_ODB)
 	$(ODB_PY) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_floorplan.odb --placed $< \
 	  --chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
 
@@ -161,7 +172,7 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 # fail on every item that expected.txt names.
 BAD_CASE := tests/cases/floorplan_check
 
-test-floorplan-check: $(FLOW_DIR)/4_place.odb
+test-floorplan-check: $(PLACED_ODB)
 	@$(ODB_PY) $(BAD_CASE)/damage.py $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/bad_floorplan.odb \
 	  $< $(FLOW_DIR)/bad_place.odb > $(FLOW_DIR)/bad_damage.log 2>&1 || { cat $(FLOW_DIR)/bad_damage.log; exit 1; }
 	@if $(ODB_PY) scripts/check_floorplan.py --floorplan $(FLOW_DIR)/bad_floorplan.odb \
