@@ -670,6 +670,23 @@ South   APB, clocks, resets, scan               104   241 um   2.32 um
 Signals route on M1 to M7. The power grid uses M8 and M9 (section 15).
 
 
+13.5 Release figures
+--------------------
+
+The floorplan figures of the release run, R8 (``make signoff`` from a clean
+checkout of commit 3672360), are given below.
+
+=================================  ==========================================
+Item                               R8
+=================================  ==========================================
+Die                                244.080 x 152.550 um, 37,234 um2
+Utilization, start and routed      52.8 % and 58 % (20,611 um2 with macros)
+Logic cells placed                 60,328 (50,101 synthesized)
+Vt mix of logic cells              LVT 84.5 %, RVT 11.2 %, SLVT 4.3 %
+Router markers, last pass          0, reached in pass 6
+=================================  ==========================================
+
+
 14 Clocking and timing budgets
 ==============================
 
@@ -763,6 +780,31 @@ spare time of cycle 3. The last fallback is a seventh stage with
 (section 2.2).
 
 
+14.5 Release figures
+--------------------
+
+The timing figures of run R8 are given below. They are sign-off's, with
+extracted parasitics, except the latency, which the views' read-back
+reports.
+
+=================================  ==========================================
+Item                               R8
+=================================  ==========================================
+Setup at SS, worst                 +6.4 ps, into bank ``w2_c1``'s write data
+Hold at FF, worst                  +10.1 ps, into bank ``w1_c3``'s write data
+Hold at SS, worst                  +26.7 ps
+Port-register skew, ``clk``        48.5 ps at SS (58.8 ps allowed)
+Clock-pin slew at TT               47.2 ps (60 ps allowed)
+``clk`` latency at SS and FF       322 to 492 ps, 187 to 304 ps
+``pclk`` latency at SS and FF      81 to 101 ps, 47 to 61 ps
+=================================  ==========================================
+
+The global-route stage repairs setup to a 40 ps margin with layer values
+fitted to extraction, which run G7 derived from run R7. In R8 the routed
+setup slack before the ECO stage was -5.2 ps, so the margin covered all but
+5.2 ps of the loss to extraction, and one Vt swap took the rest.
+
+
 15 Power grid and IR drop
 =========================
 
@@ -802,9 +844,14 @@ The 56 mW of the banks falls on their 11,235 um2, about 5 W/mm2. A 50 um
 square over the bank rows then draws about 12.5 mW, or 20 mA at 0.63 V, from
 its feed point. The M8 and M9 straps over the bank rows are sized for this
 current within the 3% limit. The standard-cell power comes from the
-sustained workload and adds to the macro power. The sign-off power figure counts each macro at
-its own Liberty power plus the fixed power of the table above, so its macro
-share is larger than the 66 mW listed here.
+sustained workload and adds to the macro power. The sign-off power figure
+counts each macro at its own Liberty power plus the fixed power of the
+table above, so its macro share is larger than the 66 mW listed here.
+
+In run R8 the static drop at SS was 2.44 % (15.4 mV) on VDD and 2.37 %
+(14.9 mV) on VSS, both at the tag macros, and the power on the sustained
+workload at SS was 132.6 mW. Both rest on the typical-only SRAM views and
+are estimates.
 
 
 16 Protocol model results

@@ -2,9 +2,9 @@
 .. D7_unbounded_detailed_route.rst  R6 global route, router unbounded
 .. ----------------------------------------------------------------------
 
-==============================================
+===============================================
 D7 Detailed route of R6 with its whole schedule
-==============================================
+===============================================
 
 1 Run
 =====

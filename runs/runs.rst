@@ -46,6 +46,8 @@ not exist. The record of each run is in the file named in its first column.
    ``D7_unbounded_detailed...`` (D7)    4c0b593  detail route   \-       \-       \-        0         2       \-
    ``R7_closure_pass.rst`` (R7)         fe27053  sign-off       -0.2     -0.0002  +4.3      0         2       20,582
    ``G7_estimate_correlation.rst``      fe27053  global route   -55.5    -8.01    \-        0         \-      20,582
+   ``P8_ci_in_stages.rst`` (P8)         3672360  placement      \-       \-       \-        \-        \-      \-
+   ``R8_release_run.rst`` (R8)          3672360  sign-off       +6.4     0.0      +10.1     0         0       20,611
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -118,3 +120,11 @@ Notes on the table:
 - G7 reads R7's global-route database with the fitted layer values and the
   SRAM setup uncertainty restored; its timing is that estimate, without
   repair.
+- P8 is the test command in stages from a fresh clone; its record gives
+  the time of each step. The P9 row gives the run after CI was stopped at
+  global placement.
+- R8 is ``make signoff`` from a clean checkout of b3ec5b8, moved to
+  3672360 (run records and ``runs/signoff.csv`` only) during its
+  global-route stage. Its verdict was SIGNOFF PASS. Its timing and hold are
+  sign-off's, its DRC count is the router's after its last pass, and its
+  area is the one after the ECO stage. It is the run of release 1.0.
