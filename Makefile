@@ -218,7 +218,8 @@ check-floorplan-final: $(FLOW_DIR)/6_final.odb
 # placed design follow it on a legal copy of the global placement. The
 # placement repair runs in make signoff alone (run P8: 447 s). The thread
 # counts are pinned so that no stage asks for more than the machine's 15
-# cores.
+# cores. The early sign-off is the longest check after placement (83 s on
+# three threads in run P9, 43 s alone on six), so it takes the most.
 CI_PLACED := PLACED_ODB=$(FLOW_DIR)/4_3_legal.odb SCAN_ODB=$(FLOW_DIR)/4_3_legal.odb
 
 TEST_STEPS := "THREADS=8 cells" \
@@ -226,11 +227,11 @@ TEST_STEPS := "THREADS=8 cells" \
               "THREADS=8 place-global" \
               "THREADS=6 test-cells test-compliance test-eco-check test-model reset-sim test-reset-sim bench" \
               -- \
-              "THREADS=3 $(CI_PLACED) compliance check-floorplan" \
+              "THREADS=2 $(CI_PLACED) compliance check-floorplan" \
               "THREADS=1 $(CI_PLACED) test-floorplan-check" \
-              "THREADS=4 $(CI_PLACED) scan-sim" \
-              "THREADS=4 $(CI_PLACED) test-scan-sim" \
-              "THREADS=3 $(CI_PLACED) early"
+              "THREADS=3 $(CI_PLACED) scan-sim" \
+              "THREADS=3 $(CI_PLACED) test-scan-sim" \
+              "THREADS=6 $(CI_PLACED) early"
 
 test:
 	STEP_LOG_DIR=$(BUILD)/test scripts/run_steps.sh $(TEST_STEPS)
