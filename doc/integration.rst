@@ -20,7 +20,7 @@ interface specification, and the block's floorplan and budgets in the
 Haast-LSU specification. This document gives what the parent needs in
 addition.
 
-The figures of the final block are those of run R7 unless another run is
+The figures of the final block are those of run R8 unless another run is
 named. Figures that rest on the SRAM views are estimates (section 10).
 
 
@@ -117,9 +117,11 @@ Rail     x (um)                                          y (um)
 The parent must feed every rail at least this densely, and its own drop to
 these points adds to the block's drop. A parent that feeds the block only at
 the outline, or more sparsely, must analyse the block's grid again with its
-own feed points. The block draws 132.2 mW on the sustained workload at SS
-(run R6), about 210 mA at 0.63 V, of which the macros draw 114.5 mW
-(estimate, section 10).
+own feed points. The block draws 132.6 mW on the sustained workload at SS
+(run R8), about 210 mA at 0.63 V, of which the macros draw 114.5 mW
+(estimate, section 10). The macro figure counts each macro at its own
+Liberty power plus the fixed 3.5 mW for a data bank or 2.5 mW for a tag
+macro that the sign-off configuration adds for it.
 
 3.2 IR-drop budget
 ------------------
@@ -130,14 +132,11 @@ limit is shared between them. The block took its measured share, and the
 parent has what is left, as listed below.
 
 =======  =================  ==================  =====================
-Rail     Limit              Block (run R6)      Left for the parent
+Rail     Limit              Block (run R8)      Left for the parent
 =======  =================  ==================  =====================
-``VDD``  3 %, 18.9 mV       2.65 %, 16.7 mV     0.35 %, 2.2 mV
-``VSS``  3 %, 18.9 mV       2.49 %, 15.7 mV     0.51 %, 3.2 mV
+``VDD``  3 %, 18.9 mV       2.44 %, 15.4 mV     0.56 %, 3.5 mV
+``VSS``  3 %, 18.9 mV       2.37 %, 14.9 mV     0.63 %, 4.0 mV
 =======  =================  ==================  =====================
-
-**Run R7 figures to be filled in from its sign-off report (check ir),
-with the parent's share recomputed.**
 
 A parent level whose own grid drops more than this share needs a new split
 of the limit. The block's own drop falls with a denser M7 grid (1.43 % of
@@ -275,7 +274,7 @@ APB (``presetn``)       ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0
 
 Every flip-flop is an ASAP7 SDFH scan flip-flop on one of nine chains, eight
 in ``clk`` and one in ``pclk``. Each flip-flop's QN drives the next one's SI,
-so data inverts at every stage. The chains of run R7 are listed below.
+so data inverts at every stage. The chains of run R8 are listed below.
 
 =======  ======  ===============  ================  ======
 Chain    Clock   Input            Output            Length
@@ -388,7 +387,7 @@ moved by a track, the fast model replaced by the slow one under the fast
 name, one net taken out of the SS parasitics and an unknown port in the
 shift constraints) and fails unless the read-back fails on each of them.
 It needs a final database, so it runs with the sign-off steps and not in
-CI. On run R7's final database every reading passed, and the damaged copy
+CI. On run R8's final database every reading passed, and the damaged copy
 failed on each of the seven items that ``tests/cases/views/expected.txt``
 lists.
 
@@ -423,14 +422,14 @@ clock-to-output delay, all counted from the block's clock pin.
 Edge        Corner  Setup     Hold      Clock to output  Clock to output
                                         (max)            (min)
 ==========  ======  ========  ========  ===============  ===============
-West        SS      281.7 ps  226.2 ps  605.0 ps         508.7 ps
-West        FF      153.8 ps  162.4 ps  375.6 ps         322.2 ps
-East        SS                          576.7 ps         436.5 ps
-East        FF                          353.9 ps         263.0 ps
-North       SS      94.8 ps   216.2 ps  578.4 ps         430.2 ps
-North       FF      20.0 ps   159.0 ps  331.8 ps         256.7 ps
-South, APB  SS      237.7 ps  -6.1 ps   221.0 ps         179.9 ps
-South, APB  FF      123.7 ps  8.1 ps    121.7 ps         103.2 ps
+West        SS      238.4 ps  223.8 ps  587.6 ps         516.1 ps
+West        FF      131.7 ps  158.7 ps  375.3 ps         327.6 ps
+East        SS                          570.6 ps         433.3 ps
+East        FF                          334.5 ps         259.9 ps
+North       SS      78.8 ps   198.0 ps  590.0 ps         430.1 ps
+North       FF      8.3 ps    144.0 ps  339.5 ps         255.8 ps
+South, APB  SS      223.8 ps  -3.5 ps   228.5 ps         182.9 ps
+South, APB  FF      112.6 ps  9.6 ps    127.9 ps         104.7 ps
 ==========  ======  ========  ========  ===============  ===============
 
 The models have no combinational arc, so no path crosses the block from
@@ -440,34 +439,35 @@ fall figures of the models.
 =====  ======  ====================  ====================
 Clock  Corner  min_clock_tree_path   max_clock_tree_path
 =====  ======  ====================  ====================
-clk    SS      270.6, 290.6 ps       416.4, 459.4 ps
-clk    FF      175.5, 184.5 ps       296.6, 321.3 ps
-pclk   SS      54.6, 62.1 ps         63.4, 70.8 ps
-pclk   FF      35.7, 36.7 ps         43.2, 44.7 ps
+clk    SS      258.8, 290.0 ps       384.6, 422.6 ps
+clk    FF      171.5, 178.1 ps       262.9, 281.6 ps
+pclk   SS      57.7, 65.2 ps         65.8, 73.5 ps
+pclk   FF      38.5, 39.8 ps         45.5, 47.6 ps
 =====  ======  ====================  ====================
 
 The budgets of section 4.1 count from the register whose clock arrival is
 nearest the mean, which the mode constraints name as the reference pin of
-every port delay (``gen_unit[4].u_unit.operand_a[0]_reg/CLK`` for ``clk``
-and ``u_apb.apb_pready_reg/CLK`` for ``pclk`` in run R7). The models count
-from the clock pin. An input therefore meets its budget when its setup
-requirement at the pin plus the reference register's clock arrival fits in
-its window, and an output when its clock-to-output delay less that arrival
-does. At SS the ``clk`` reference register is clocked 365.5 ps after the
-pin as a capture clock, with the 5% derate. Referred to it, the west inputs
-need 647.2 ps of their 671 ps window and the north inputs 460.3 ps of 501
-ps, and the west, east and north outputs take 239.5, 211.2 and 212.9 ps of
-their 326, 646 and 536 ps. These are read from the models alone, and the
-port budgets are judged by the sign-off run on the flat layout.
+every port delay (``u_fill.gen_dirty_set[75].gen_dirty_way[1].dirty_bit_reg/CLK``
+for ``clk`` and ``u_apb.apb_prdata[18]_reg/CLK`` for ``pclk`` in run R8).
+The models count from the clock pin. An input therefore meets its budget
+when its setup requirement at the pin plus the reference register's clock
+arrival fits in its window, and an output when its clock-to-output delay
+less that arrival does. At SS the ``clk`` reference register is clocked
+366.3 ps after the pin as a capture clock, with the 5% derate. Referred to
+it, the west inputs need 604.7 ps of their 671 ps window and the north
+inputs 445.1 ps of 501 ps, and the west, east and north outputs take 221.3,
+204.3 and 223.7 ps of their 326, 646 and 536 ps. These are read from the
+models alone, and the port budgets are judged by the sign-off run on the
+flat layout.
 
 
 10 Estimates
 ============
 
 The SRAM Liberty is typical-only, so the same view stands in at SS and FF
-with a 10% derate, and the SRAM power is the specification's assumption of
-3.5 mW for each data macro and 2.5 mW for each tag macro at full rate. The
-figures below therefore are estimates:
+with a 10% derate, and the SRAM power is each macro's typical Liberty power
+plus the specification's assumption of 3.5 mW for each data macro and 2.5 mW
+for each tag macro at full rate. The figures below therefore are estimates:
 
 - every slack on a path that starts or ends at an SRAM pin, inside the block
   (the cycle-2 and cycle-3 paths of the specification's section 14),

@@ -48,6 +48,8 @@ not exist. The record of each run is in the file named in its first column.
    ``G7_estimate_correlation.rst``      fe27053  global route   -55.5    -8.01    \-        0         \-      20,582
    ``P8_ci_in_stages.rst`` (P8)         3672360  placement      \-       \-       \-        \-        \-      \-
    ``R8_release_run.rst`` (R8)          3672360  sign-off       +6.4     0.0      +10.1     0         0       20,611
+   ``P9_ci_through_global...`` (P9)     28959a7  global place.  \-       \-       \-        \-        \-      \-
+   ``P9_ci_through_global...`` (P10)    e41bb5b  global place.  \-       \-       \-        \-        \-      \-
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -121,8 +123,8 @@ Notes on the table:
   SRAM setup uncertainty restored; its timing is that estimate, without
   repair.
 - P8 is the test command in stages from a fresh clone; its record gives
-  the time of each step. The P9 row gives the run after CI was stopped at
-  global placement.
+  the time of each step. P9 and P10 are the test command after CI was
+  stopped at global placement, in 15 min 24 s and 15 min 31 s.
 - R8 is ``make signoff`` from a clean checkout of b3ec5b8, moved to
   3672360 (run records and ``runs/signoff.csv`` only) during its
   global-route stage. Its verdict was SIGNOFF PASS. Its timing and hold are

@@ -197,7 +197,7 @@ to_ns    = "workload_end_ns"
 # 22.256 to 222.256 um and y from 26.41 to 126.41 um. Every bump is moved to the
 # centre line of the nearest M9 strap of its net. In build/flow/3_pdn.odb the
 # straps are 4 um wide on a 10 um pitch, centred at x = 8.66 + 10k for VDD and
-# x = 3.66 + 10k for VSS, and run from y = 2.151 to 150.669 um.
+# x = 3.66 + 10k for VSS, and run from y = 2.151 to 150.399 um.
 sources.VDD = [
   ["M9",  18.66,  26.41], ["M9",  68.66,  26.41], ["M9", 118.66,  26.41], ["M9", 168.66,  26.41], ["M9", 218.66,  26.41],
   ["M9",  18.66,  76.41], ["M9",  68.66,  76.41], ["M9", 118.66,  76.41], ["M9", 168.66,  76.41], ["M9", 218.66,  76.41],

@@ -13,127 +13,119 @@ error registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows run R6's final database (`6_final.def`), drawn by
-`flow/picture.py` in R6's ECO stage: the unit column at the west, the two
-tag macros of each pipe at the west end of each bank row, the 16 banks in
-two rows, the crossbar spine between the rows, the flip-flops (green) among
-the standard cells (blue), and the M5 to M7 wires (violet).
+The picture shows run R8's final database (`6_final.def`), drawn by
+`flow/picture.py` of commit d5fd641: the unit column at the west, the two
+tag macros of each pipe at the west end of each bank row, 2.16 um apart,
+the 16 banks in two rows, the crossbar spine between the rows, the
+flip-flops (green) among the standard cells (blue), and the M7 wires
+(violet, stippled).
 
-## Status
+## Release 1.0
 
-The block is **not signed off**. `make signoff` has run from a clean
-checkout of commit 4c0b593 to GDS and a whole `signoff run` in both modes
-in 83 minutes (run R6). Its verdict was SIGNOFF FAIL, with 22 checks
-passing, routing, drc and lvs open, and slack, clocks, electrical and
-record failing only on pending rows of an earlier run and on the figures
-recorded from run R2c. With `signoff/pending` brought to R6's figures, a
-second whole run on the same database with `--record` gave SIGNOFF OPEN: 24
-checks pass, and routing, drc, lvs and slack are open under their pending
-rows (record does not apply to a recording run). Detailed routing does not
-converge: it is bounded at its third iteration and leaves 1,617 router
-markers, most of them M3 shorts against the rail via stacks, which sign-off
-counts as 349 shorts, 104 DRC markers and 35 LVS shorts. Timing misses by
-33.4 ps of setup at SS on 15 endpoints and by 0.9 ps of hold at FF on one.
-Every miss stands in `signoff/pending` with its figure. Flat timing across
-a hierarchy does not apply, because the block is flat.
+Release 1.0 is commit 3672360. `make signoff` from a clean checkout of it
+(run R8, 87 minutes on twelve threads) ended with
+
+    SIGNOFF PASS haast_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and with the scan shift simulation, the four-state reset simulation, the
+compliance report, the floorplan check and the view read-back all passing
+(8 of 8 steps). The block is signed off. Nothing stands in
+`signoff/pending`. Flat timing across a hierarchy does not apply, because
+the block is flat. The commits after 3672360 change documents, run records,
+the layout picture's drawing and the CI steps, and no input of the block.
 
 Every figure below names the run that made it. The runs are recorded in
 `runs/`, and `runs/runs.rst` holds the table of runs. Unless a row says
-otherwise, the figures are those of `signoff run` on R6 (commit 4c0b593),
-which `runs/signoff.csv` records.
+otherwise, the figures are those of `signoff run` in R8 (commit 3672360).
+`runs/signoff.csv` holds the figures of run R7, which R8's record check
+matched within 2 %.
 
 The targets and the measured figures are listed below.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput | 1000 operations per 1000 cycles | 1000 | signoff bench (`workload`), R6 |
-| Load hit, operand go to write-port request | at most 8 cycles | 4 | signoff bench (`latency`), R6 |
-| Bench and gate simulation items | all pass | 15 of 15, 22 of 22 | signoff bench, gatesim, R6 |
-| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, R6 |
-| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, R6 |
-| Placed cells without fill and taps | about 50,000 | 59,933 (42,469 synthesized logic cells) | signoff placement, size, R6 |
-| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 (57.8 % after routing) | P6 563a146, R6 |
-| Setup at SS, 850 MHz | WNS 0 | -33.4 ps, 15 endpoints, TNS -0.261 ns | signoff slack, R6 |
-| Hold at FF (and SS) | WNS 0 | -0.9 ps, 1 endpoint (SS: +30.7 ps) | signoff slack, R6 |
-| Port budgets, port-register skew | met | met; skew 40.6 ps (58.8 ps allowed) | signoff slack, clocks, R6 |
-| Clock-pin slew at TT | at most 60 ps | 49.1 ps | signoff clocks, R6 |
-| Slew and capacitance | within limits | met | signoff electrical, R6 |
-| Routing on M2 to M7, DRC, LVS | clean | 1,617 router markers; sign-off counts 349 shorts and 1,418 rule violations, DRC 104 markers in 10 rules, LVS 35 shorts | signoff routing, drc, lvs, R6 |
-| Instances outside the approved list | 0 | 0 | `make compliance-final`, R6 |
-| SLVT share of logic cells | at most 35 % | 3.2 % (LVT 88.0 %, RVT 8.8 %) | `make compliance-final`, R6 |
-| Static IR drop per rail | at most 3 % | VDD 2.65 %, VSS 2.49 % (16.7 mV) at SS, estimate | signoff ir, R6 |
-| Power on the workload at SS | no limit; macros at 3.5 and 2.5 mW each | 132.2 mW, of which 114.5 mW macros (estimate) | signoff power, R6 |
-| Gate simulation, equivalence, RTL match, structure, crossings, grid, macros, parasitics | pass | pass | signoff, R6 |
-| Scan shift through every chain | pass | 9 of 9 chains, 5,121 flip-flops | `make scan-sim-final`, R6 |
-| No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, R6 |
-| Floorplan, pin sides, macros, chains, layers | pass | pass | `make check-floorplan-final`, R6 |
+| Sustained throughput | 1000 operations per 1000 cycles | 1000 | signoff bench (`workload`), R8 |
+| Throughput with any address and size | none; a weakness below 1000 | 860 | signoff bench (`workload_mixed`), R8 |
+| Load hit, operand go to write-port request | at most 8 cycles | 4 | signoff bench (`latency`), R8 |
+| Bench and gate simulation items | all pass | 16 of 16, 24 of 24 | signoff bench, gatesim, R8 |
+| Coverage, lines and branches | 90 % each | 100 %, 99.65 % | signoff coverage, R8 |
+| Mutants caught (full draw, control draw) | 85 %, 70 % | 29 of 30, 20 of 20 | signoff mutants, R8 |
+| Cells, buffers and ties aside | 50,000 planned, at most 75,000 | 41,818 (50,101 synthesized, 60,328 placed logic cells) | signoff size, R8 |
+| Die area | at most 37,300 um2 | 37,234 um2 (244.080 x 152.550 um) | signoff goals, R8 |
+| Starting utilization, aspect ratio | 53 %, 1.6:1 | 52.8 %, 1.600 (58 % after routing) | `make check-floorplan-final`, R8 |
+| Setup at SS, 850 MHz | WNS 0 | +6.4 ps | signoff slack, R8 |
+| Hold at FF and SS | WNS 0 | +10.1 ps at FF, +26.7 ps at SS | signoff slack, R8 |
+| Port budgets, port-register skew | met, 58.8 ps | met; 48.5 ps at SS | signoff slack, clocks, R8 |
+| Clock-pin slew at TT | at most 60 ps | 47.2 ps | signoff clocks, R8 |
+| Slew and capacitance | 320 ps, Liberty limits | met; worst 300 ps at SS | signoff electrical, R8 |
+| Routing on M2 to M7, DRC, LVS | clean | 0 router markers (pass 6), 0 violations, DRC and LVS clean | signoff routing, drc, lvs, R8 |
+| Instances outside the approved list | 0 | 0 | `make compliance-final`, R8 (`runs/reports/R8_compliance.rpt`) |
+| SLVT share of logic cells | at most 35 % | 4.3 % of cells, 4.3 % of area (LVT 84.5 %, RVT 11.2 %) | `make compliance-final`, R8 |
+| Static IR drop per rail | at most 3 % | VDD 2.44 % (15.4 mV), VSS 2.37 % at SS, estimate | signoff ir, R8 |
+| Power on the workload at SS | no limit | 132.6 mW, estimate | signoff power, R8 |
+| Gate simulation, equivalence, RTL match, structure, crossings, grid, macros, parasitics, constraints | pass | pass | signoff, R8 |
+| Scan shift through every chain | pass | 9 of 9 chains, 5,127 flip-flops | `make scan-sim-final`, R8 |
+| No control output unknown after reset | pass | 33 of 33 outputs known | `make reset-sim`, R8 |
+| Floorplan, pin sides, macros, chains, layers | pass | 13 of 13 items | `make check-floorplan-final`, R8 |
+| Hand-off views read back | pass | 29 of 29 items; damaged views all refused | `make views`, `make test-views`, R8 |
 
 The SRAM views are typical-only, so paths through the macros, their power
-and the IR drop are estimates.
+and the IR drop are estimates. The power figure counts each macro at its
+own Liberty power plus the fixed 3.5 mW (bank) or 2.5 mW (tag) that the
+sign-off configuration adds for it, so most of it is macro power.
 
 ## Closed and open
 
 Closed:
-- Specification, interface specification and review table (`doc/`), with
-  the protocol models (`make model`) updated to the RTL's pipeline and
-  eleven planted rule removals that each make a model fail.
-- RTL, frozen at 72d020c, with its self-checking testbench. Coverage
-  (100 % of lines, 99.65 % of branches) and mutants run in CI.
-- The project's own checks, each seen to fail on a bad input: the scan shift
-  simulation through every chain (Verilator), the four-state reset
-  simulation (Icarus), the compliance report, and the floorplan and scan
-  check. All four pass on R6's final database.
-- Floorplan, power grid, scan, placement, clock tree, global routing
-  without overflow, ECO stage, GDS, hand-off views and a whole
-  `signoff run`, all from one `make signoff` in a clean checkout (R6). Of
-  the checks, lock, size, structure, placement, design, bench, crossings,
-  coverage, equiv, rtl, gatesim, grid, macros, parasitics, corners,
-  mutants, power, ir, constrained, exceptions, sdc and goals pass on R6,
-  and the port budgets, clock-pin slew, slew and capacitance are met.
+- Specification, interface specification, integration notes and review
+  table (`doc/`), with the protocol models (`make model`) updated to the
+  RTL's pipeline and eleven planted rule removals that each make a model
+  fail.
+- RTL, frozen at 72d020c with one later change for timing (below), with
+  its self-checking testbench. Coverage and mutants run in CI.
+- The project's own checks, each seen to fail on a bad input: the scan
+  shift simulation, the four-state reset simulation, the compliance report,
+  the floorplan and scan check, the ECO stage's pin check
+  (`make test-eco-check`) and the view read-back (`make test-views`).
+- The whole flow from one `make signoff` in a clean checkout to SIGNOFF
+  PASS (R8): the address-error change took R6's setup path out, the router
+  runs its whole schedule (runs D7, R7), the global-route estimate uses
+  layer values fitted to extraction with a measured 40 ps repair margin
+  (run G7), the SRAM inputs get 25 ps of hold margin at repair, and the
+  tag macro halves stand apart.
+- Hand-off views (`make views`): GDS, abstract LEF, Liberty at SS and FF,
+  netlist, SPEF at SS and FF and an SDC for each mode, each read back.
 
 Open:
-- Detailed routing does not converge. After three iterations (11 minutes
-  on twelve threads, 14 GB) 1,617 markers are left, most of them M3 shorts
-  and spacing against the M3 landings of the rail via stacks in the
-  crossbar spine and the north band. The routing, drc and lvs checks fail
-  on that account. Raised global-route adjustments on M2 to M4 (commit
-  fbc8c6a) took the markers from 3,225 (run R4) to 1,778 (run R5).
-- Setup misses by 33.4 ps at SS on 15 endpoints. Global-route repair now
-  ends at -2.4 ps in its estimate (commit 4c0b593, run R6), but detailed
-  routing loses 39 ps of it, and the ECO stage's 185 Vt swaps take back
-  only 8. The worst path runs from a unit's operand register through an
-  XNOR compare and a chain of OR and AND reductions, about 25 gates and
-  all SLVT, into the issue stage's `iss_unit` and `named` registers, and
-  is launched from a gated clock. The next steps are sizing on the routed
-  database (`ECO_REPAIR=2`, which costs a whole detailed route), useful
-  skew on that gated clock, or an RTL change on that path with this report
-  as its reason.
-- Hold misses by 0.9 ps at FF on one write-data pin of bank w1_c3, on
-  which the ECO stage found no cell left to slow by a Vt step.
-- The clock tree carries no non-default rule: with one on its root nets,
-  the incremental global route after repair stopped with GRT-0228 (edge
-  usage wrapped to 65535) once the layer adjustments were raised.
-- The ECO stage's check that no cell pin changed net has not been seen to
-  fail on a bad input; its footprint and wire checks have (runs E1, R3).
-- CI took 19 min 59 s from a fresh clone on this machine (run P7), one
-  second within the 20 minutes that it aims at, so a slower CI machine will
-  exceed the aim. Synthesis and timing-driven global placement take most of
-  it.
+- CI is about half a minute over the 15 minutes asked for: 15 min 31 s
+  from a fresh clone (run P10), after three attempts. The function group
+  now runs beside the flow (P8, 21 min 35 s), the flow stops at global
+  placement with the checks on a legal copy of it (P9, 15 min 24 s), and
+  the early sign-off has six threads (P10). Global placement alone takes
+  605 to 743 s for the same 471 iterations, depending on the machine.
+- The port-register skew passed with 10 ps to spare in R8. R7 missed it by
+  31 ps on one east-edge register whose leaf feed also carried SRAM clock
+  buffers, and the flow was not changed for that, so another tree can miss
+  it again.
 - One mutant survives: a constant bit of the tag-clear compare in
-  `lsu_fill`, which moves one clear within the 128-cycle sweep after reset
-  while the bit is neither set nor read. No test can see it at the ports.
+  `lsu_fill`, which moves one clear within the 128-cycle sweep after reset.
+  The specification (section 4.2) shows that it leaves the same state as
+  the design after the sweep, so no test at the ports can see it.
+- Full rate for narrow stores holds only when they avoid the bank columns
+  of the three stores before them (specification, section 2.2). With any
+  address and size the rate is 860 operations per 1000 cycles
+  (`workload_mixed`, R8), a weakness against the target of one a cycle.
 - Yosys merges each west output register with its internal copy, so
   `iss_fault`, `iss_busy`, `iss_ready` and the read requests are driven by
   the loaded flip-flop. The `keep` attribute does not stop the merge.
-- Full rate for narrow stores holds only when they avoid the bank columns of
-  the three stores before them (specification, section 2.2). The workload
-  run keeps to that condition.
-- The pipeline model takes 242 to 266 s on two threads, near the five-minute
-  limit of `make model`, and removing the miss request of a cancelled probe
-  makes neither model fail (specification, section 16).
-- The locked limits give 100,000 planned cells where the requirements plan
-  about 50,000, so the size check does not hold the design to its planned
-  size. The item stands in `signoff/pending` under a project key.
+- The ECO stage's pin check looks only at cells that still exist, so a cell
+  deleted after its snapshot is not caught.
+- The clock tree carries no non-default rule: with one on its root nets,
+  the incremental global route after repair stopped with GRT-0228.
+- The pipeline model takes about 170 s on two threads (it was 242 to 266 s
+  on a busier machine), near the five-minute limit of `make model`, and
+  removing the miss request of a cancelled probe makes neither model fail
+  (specification, section 16).
 
 ## RTL freeze
 
@@ -162,23 +154,28 @@ The test command, which `.ci/run` calls, is:
 
     make test
 
-It took 19 min 59 s in its last fresh-clone run (P7, commit acffe2d),
-within the 20 minutes that CI aims at, most of it in synthesis and
-timing-driven global placement. It runs the
+It runs in three stages. The approved cell list comes first. Then the
+flow runs through synthesis, floorplan, power grid and timing-driven global
+placement with scan stitching on eight threads, and beside it, on six, the
 approved-cell-list check and its bad input, the compliance report's bad
-input, the reference-model tests, the bench with coverage and mutants
-through `signoff run --only lock,design,bench,coverage,mutants`, the
-four-state reset simulation and its bad input, synthesis, floorplan, power
-grid and placement, the compliance report, the floorplan and scan check and
-its bad inputs, the scan shift simulation and its bad input, and
-`signoff run --early` on the placed database.
+input, the ECO pin check and its bad input, the reference-model tests, the
+four-state reset simulation and its bad input, and the bench with coverage
+and mutants through `signoff run --only lock,design,bench,coverage,mutants`.
+Last, on a legal copy of the global placement, the compliance report, the
+floorplan and scan check and its bad inputs, the scan shift simulation and
+its bad input, and `signoff run --early` run side by side. The placement
+repair runs in `make signoff` alone. From a fresh clone with an empty
+`HOME` it took 15 min 31 s (run P10, commit e41bb5b) and 15 min 24 s (run
+P9), within the 20 minutes that CI aims at and about half a minute over the
+15 minutes asked for. Timing-driven global placement is most of it and took
+605 to 743 s for the same 471 iterations (runs P8 to P10).
 
-`make signoff` rebuilds the block to GDS and the hand-off views, runs the
-whole `signoff run` on it, and then the project's own checks on the routed
-block: the scan shift simulation through every chain, the four-state reset
-simulation, the compliance report and the floorplan check. It takes hours
-and runs outside CI: about 80 minutes on twelve threads of this machine
-(runs R5 and R6). Other targets:
+`make signoff` rebuilds the block to GDS and the hand-off views, reads the
+views back and damages them (`test-views`), runs the whole `signoff run` on
+the block, and then the project's own checks on the routed block: the scan
+shift simulation through every chain, the four-state reset simulation, the
+compliance report and the floorplan check. It runs outside CI and took 87
+minutes on twelve threads of this machine (run R8). Other targets:
 
 | Target | Result |
 |---|---|
@@ -186,10 +183,14 @@ and runs outside CI: about 80 minutes on twelve threads of this machine
 | `make synth` | `build/synth/haast_lsu.v` |
 | `make trial-synth` | NUM_UNITS 4 to 8 in `build/synth_trial/` |
 | `make floorplan`, `pdn`, `place`, `cts`, `global-route`, `detail-route`, `route`, `gds` | a database after each stage in `build/flow/`; `route` ends with the ECO stage and fill |
-| `make views` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/` |
+| `make views` | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF at SS and FF and an SDC for each mode in `build/views/`, each read back (`readback.txt`) |
+| `make test-views` | damaged copies of the views, each of which the read-back must refuse |
+| `make compliance-final` | compliance report of the final database in `build/compliance/haast_lsu_compliance.rpt` |
+| `make test-eco-check` | the ECO stage's pin check on a small netlist, with a moved pin that it must refuse |
+| `make place-global` | the stitched global placement and its legal copy for the CI checks |
 | `make model` | both Murphi models (outside CI) |
 | `make bench` | bench, coverage and mutants through `signoff` |
-| `make early` | early sign-off on the placed database |
+| `make early` | early sign-off on the placed database (`PLACED_ODB`) |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make compliance` | instances outside the approved list and the Vt mix of the placed design |
 | `make check-floorplan` | floorplan, pin-side, macro and scan-chain check of the placed design |
@@ -224,6 +225,6 @@ sign-off configuration takes it as `-D flow=DIR`.
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
 | `scripts/` | approved cell list, compliance report, floorplan check, scan shift simulation and build utilities |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface specification, review table |
+| `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | run table and run records |
 | `tests/` | tests and their inputs (`tests/cases/`) |
