@@ -22,8 +22,10 @@ flip-flops (green) among the standard cells (blue), and the M7 wires
 
 ## Release 1.0
 
-Release 1.0 is commit 3672360. `make signoff` from a clean checkout of it
-(run R8, 87 minutes on twelve threads) ended with
+Release 1.0 is commit 3672360. `make signoff` from a clean checkout (run
+R8, 87 minutes on twelve threads, cloned at b3ec5b8 and moved to 3672360
+during its global route; the two differ only in run records and
+`runs/signoff.csv`, which the record check reads) ended with
 
     SIGNOFF PASS haast_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -31,8 +33,11 @@ and with the scan shift simulation, the four-state reset simulation, the
 compliance report, the floorplan check and the view read-back all passing
 (8 of 8 steps). The block is signed off. Nothing stands in
 `signoff/pending`. Flat timing across a hierarchy does not apply, because
-the block is flat. The commits after 3672360 change documents, run records,
-the layout picture's drawing and the CI steps, and no input of the block.
+the block is flat. The commits after 3672360 change documents, run
+records, a comment in the sign-off configuration, the layout picture's
+drawing and the CI steps (the placement rule is split at global placement,
+and CI checks a legalized copy of it). The block's flow runs the same tool
+commands as in R8.
 
 Every figure below names the run that made it. The runs are recorded in
 `runs/`, and `runs/runs.rst` holds the table of runs. Unless a row says
