@@ -605,9 +605,9 @@ In a cycle in which one or more units end with an address error, the error
 registers change as follows:
 
 - If ``ERR_STATUS[0]`` is clear, it is set, and ``ERR_EA_LO``, ``ERR_EA_HI``
-  and ``ERR_INFO`` record the error of the lowest-numbered of those units.
-  ``ERR_STATUS[1]`` is set as well when more than one error ended in that
-  cycle.
+  and ``ERR_INFO`` record the error of the oldest of those units, the one
+  whose operation was accepted first. ``ERR_STATUS[1]`` is set as well when
+  more than one error ended in that cycle.
 - If ``ERR_STATUS[0]`` is already set, ``ERR_STATUS[1]`` is set and the
   record is kept.
 - ``ERR_COUNT`` adds the number of errors of that cycle.
@@ -615,6 +615,11 @@ registers change as follows:
 The recorded EA is the effective address of the operation, not of the byte
 that caused the error. An APB read that starts after the ``iss_fault`` pulse
 sees the record.
+
+Acceptance order is program order, so the record holds the fault that the
+core reports for that cycle. Unit numbers say nothing about age, because a
+unit that frees or is cancelled is chosen again for a younger operation.
+Release 1.0 recorded the lowest-numbered unit instead (section 17).
 
 
 13 Resets
@@ -813,7 +818,24 @@ testbench must accept both.
 |                                    | in it.                                                         |
 +------------------------------------+----------------------------------------------------------------+
 | Two or more address errors in one  | Each unit concerned pulses its ``iss_fault`` bit in that       |
-| cycle.                             | cycle. The lowest-numbered unit's error is recorded if         |
+| cycle.                             | cycle. The error of the oldest of those units is recorded if   |
 |                                    | ``ERR_STATUS[0]`` was clear, ``ERR_STATUS[1]`` is set, and     |
 |                                    | ``ERR_COUNT`` adds the number of errors.                       |
 +------------------------------------+----------------------------------------------------------------+
+
+
+17 Revisions
+============
+
+The releases of the block are listed below with what each changes at the
+ports and registers.
+
+=======  ======================================================================
+Release  Change
+=======  ======================================================================
+1.0      First release. When several units end with an address error in one
+         cycle, the error record takes the lowest-numbered of them.
+1.1      The error record takes the oldest of those units in acceptance order
+         (section 12.3). ``ERR_STATUS``, ``ERR_COUNT`` and every other port
+         and register behave as in release 1.0.
+=======  ======================================================================

@@ -331,17 +331,28 @@ ERR_INFO_OFFSET   = 0x018
 ERR_COUNT_OFFSET  = 0x01C
 
 
+# accepted is the operation's place in acceptance order, lower being older
 @dataclass
 class AddressError:
     unit: int
     ea: int
     store: bool = False
     update: bool = False
+    accepted: int = 0
+
+
+# Release 1.0 records the lowest-numbered of several errors in one cycle,
+# and release 1.1 the oldest.
+RECORD_RULES = {
+    "1.0": lambda error: error.unit,
+    "1.1": lambda error: error.accepted,
+}
 
 
 class ApbRegisters:
-    def __init__(self, num_units=6):
+    def __init__(self, num_units=6, release="1.0"):
         self.num_units = num_units
+        self.record_key = RECORD_RULES[release]
         self.core_in_reset = False
         self.tag_clear = False
         self.l0_count = 0
@@ -417,7 +428,7 @@ class ApbRegisters:
         return False
 
     def _errors(self, errors):
-        errors = sorted(errors, key=lambda error: error.unit)
+        errors = sorted(errors, key=self.record_key)
         if not self.recorded:
             first = errors[0]
             self.recorded = True

@@ -350,6 +350,37 @@ def test_two_errors_in_one_cycle():
     assert registers.read(ref.ERR_COUNT_OFFSET) == (2, False)
 
 
+# Unit 1 was cancelled and then took the youngest operation
+def test_oldest_of_three_errors_in_release_1_1():
+    errors = [ref.AddressError(unit=1, ea=0x1_0000_0000_0000, accepted=12),
+              ref.AddressError(unit=3, ea=0x3_0000_0000_0000, update=True, accepted=9),
+              ref.AddressError(unit=5, ea=0x5_0000_0000_0000, store=True, accepted=7)]
+    registers = ref.ApbRegisters(release="1.1")
+    registers.record(errors)
+    assert registers.read(ref.ERR_STATUS_OFFSET) == (0b11, False)
+    assert registers.read(ref.ERR_EA_HI_OFFSET) == (0x5_0000, False)
+    assert registers.read(ref.ERR_INFO_OFFSET) == (0x15, False)
+    assert registers.read(ref.ERR_COUNT_OFFSET) == (3, False)
+    registers = ref.ApbRegisters(release="1.0")
+    registers.record(errors)
+    assert registers.read(ref.ERR_INFO_OFFSET) == (0x01, False)
+
+
+def test_release_1_1_keeps_a_set_record():
+    registers = ref.ApbRegisters(release="1.1")
+    registers.record([ref.AddressError(unit=2, ea=0x2_0000_0000_0000, accepted=3)])
+    registers.record([ref.AddressError(unit=4, ea=0x4_0000_0000_0000, accepted=4),
+                      ref.AddressError(unit=0, ea=0x6_0000_0000_0000, accepted=5)])
+    assert registers.read(ref.ERR_STATUS_OFFSET) == (0b11, False)
+    assert registers.read(ref.ERR_INFO_OFFSET) == (0x02, False)
+    assert registers.read(ref.ERR_COUNT_OFFSET) == (3, False)
+
+
+def test_unknown_release_is_refused():
+    with pytest.raises(KeyError):
+        ref.ApbRegisters(release="1.2")
+
+
 def test_error_count_saturates_and_clears_on_write():
     registers = ref.ApbRegisters()
     registers.error_count = 0xFFFF_FFFE
