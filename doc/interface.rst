@@ -271,8 +271,8 @@ no unit enabled ``iss_ready`` stays low.
 
 ``iss_busy[u]`` rises in the cycle after acceptance and falls in the cycle
 after the unit completes. Acceptance order is program order for the rules of
-section 10. The cycles of an operation are counted from its acceptance, which
-is cycle -1, as in section 9.
+sections 10 and 12.3. The cycles of an operation are counted from its
+acceptance, which is cycle -1, as in section 9.
 
 
 6 Read ports
@@ -616,10 +616,13 @@ The recorded EA is the effective address of the operation, not of the byte
 that caused the error. An APB read that starts after the ``iss_fault`` pulse
 sees the record.
 
-Acceptance order is program order, so the record holds the fault that the
-core reports for that cycle. Unit numbers say nothing about age, because a
-unit that frees or is cancelled is chosen again for a younger operation.
-Release 1.0 recorded the lowest-numbered unit instead (section 17).
+Acceptance order is program order, so of the errors that end in one cycle
+the record holds the one that the core reports. Unit numbers say nothing about
+age, because a unit that frees or is cancelled is chosen again for a younger
+operation. Errors that end in different cycles are taken in the order in which
+they end: an older error that ends after a younger one only sets
+``ERR_STATUS[1]``. Release 1.0 recorded the lowest-numbered unit instead
+(section 17).
 
 
 13 Resets
@@ -754,8 +757,12 @@ testbench must accept both.
 | A cancel in cycle 4 of a load or   | The cancel wins. No store merges and no write is made.         |
 | store.                             |                                                                |
 +------------------------------------+----------------------------------------------------------------+
-| A cancel in cycle 1 of an          | The cancel wins. No fault pulse is given and no error is       |
+| A cancel in cycle 1 or 2 of an     | The cancel wins. No fault pulse is given and no error is       |
 | operation with an address error.   | recorded.                                                      |
++------------------------------------+----------------------------------------------------------------+
+| An older operation's address error | The younger error, which ended first, is recorded if           |
+| that ends after a younger one's.   | ``ERR_STATUS[0]`` was clear. The older one sets                |
+|                                    | ``ERR_STATUS[1]`` and is counted.                              |
 +------------------------------------+----------------------------------------------------------------+
 | A store and a load to one          | Program order. A younger load waits until the store has merged |
 | doubleword.                        | and returns its bytes. An older load reads before the store    |
@@ -837,5 +844,6 @@ Release  Change
          cycle, the error record takes the lowest-numbered of them.
 1.1      The error record takes the oldest of those units in acceptance order
          (section 12.3). ``ERR_STATUS``, ``ERR_COUNT`` and every other port
-         and register behave as in release 1.0.
+         and register behave as in release 1.0. ``ID`` reads the same in both
+         releases, so the release cannot be read at the registers.
 =======  ======================================================================

@@ -338,21 +338,20 @@ class AddressError:
     ea: int
     store: bool = False
     update: bool = False
-    accepted: int = 0
+    accepted: int | None = None
 
 
 # Release 1.0 records the lowest-numbered of several errors in one cycle,
 # and release 1.1 the oldest.
-RECORD_RULES = {
-    "1.0": lambda error: error.unit,
-    "1.1": lambda error: error.accepted,
-}
+RECORD_RULES = ("1.0", "1.1")
 
 
 class ApbRegisters:
     def __init__(self, num_units=6, release="1.0"):
         self.num_units = num_units
-        self.record_key = RECORD_RULES[release]
+        if release not in RECORD_RULES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
         self.core_in_reset = False
         self.tag_clear = False
         self.l0_count = 0
@@ -428,7 +427,13 @@ class ApbRegisters:
         return False
 
     def _errors(self, errors):
-        errors = sorted(errors, key=self.record_key)
+        if self.release == "1.0":
+            errors = sorted(errors, key=lambda error: error.unit)
+        else:
+            order = [error.accepted for error in errors]
+            if None in order or len(set(order)) != len(order):
+                raise ValueError(f"errors without a distinct acceptance order: {order}")
+            errors = sorted(errors, key=lambda error: error.accepted)
         if not self.recorded:
             first = errors[0]
             self.recorded = True

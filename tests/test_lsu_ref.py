@@ -377,8 +377,17 @@ def test_release_1_1_keeps_a_set_record():
 
 
 def test_unknown_release_is_refused():
-    with pytest.raises(KeyError):
+    with pytest.raises(ValueError):
         ref.ApbRegisters(release="1.2")
+
+
+def test_release_1_1_needs_the_acceptance_order():
+    registers = ref.ApbRegisters(release="1.1")
+    with pytest.raises(ValueError):
+        registers.record([ref.AddressError(unit=0, ea=1 << 44), ref.AddressError(unit=1, ea=1 << 45)])
+    with pytest.raises(ValueError):
+        registers.record([ref.AddressError(unit=0, ea=1 << 44, accepted=4),
+                          ref.AddressError(unit=1, ea=1 << 45, accepted=4)])
 
 
 def test_error_count_saturates_and_clears_on_write():
