@@ -15,6 +15,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include model/model.mk
 include tb/tb.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------
 # Sign-off runs while working
@@ -183,15 +184,23 @@ read-back-bad:
 # Whole sign-off
 # ----------------------------------------------------------------------
 
-# Rebuilds the block to GDS, runs every check of the sign-off command and
-# then the project's own checks on the routed block. Each step runs even
-# when an earlier one fails, and the target fails if any of them did.
-SIGNOFF_STEPS := gds views test-views signoff-run scan-sim-final reset-sim compliance-final check-floorplan-final
+# Rebuilds release 1.0 to GDS, and then runs the ECO of release 1.1 on
+# its routed database beside the checks of release 1.0. Each release gets
+# every check of the sign-off command and the project's own checks. Each
+# step runs even when an earlier one fails, and the target fails if any of
+# them did. The ECO's routing is pinned to its own thread count, so the
+# two groups share the machine's 15 cores.
+SIGNOFF_STEPS := "gds" \
+                 -- \
+                 "THREADS=6 views test-views signoff-run scan-sim-final reset-sim compliance-final \
+                  check-floorplan-final" \
+                 "THREADS=8 eco-gds eco-views eco-test-views eco-signoff-run eco-scan-sim eco-reset-sim \
+                  eco-compliance eco-check-floorplan"
 
 .PHONY: signoff signoff-run scan-sim-final compliance-final check-floorplan-final
 
 signoff:
-	STEP_LOG_DIR=$(BUILD)/test scripts/run_steps.sh "$(SIGNOFF_STEPS)"
+	STEP_LOG_DIR=$(BUILD)/test scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-run: $(FLOW_DIR)/6_final.gds
 	signoff run $(CONFIG) -D flow=$(FLOW_DIR) -j $(THREADS) --out $(BUILD)/signoff/haast_lsu
@@ -214,7 +223,7 @@ check-floorplan-final: $(FLOW_DIR)/6_final.odb
 # Each quoted group runs its steps in order, and the groups up to a "--"
 # run side by side. The cell list comes first because both groups of the
 # next stage read it. The flow runs through global placement, the longest
-# group, so the function steps run beside it, and the checks of the
+# group, so the function steps of both releases run beside it, and the checks of the
 # placed design follow it on a legal copy of the global placement. The
 # placement repair runs in make signoff alone (run P8: 447 s). The thread
 # counts are pinned so that no stage asks for more than the machine's 15
@@ -225,7 +234,8 @@ CI_PLACED := PLACED_ODB=$(FLOW_DIR)/4_3_legal.odb SCAN_ODB=$(FLOW_DIR)/4_3_legal
 TEST_STEPS := "THREADS=8 cells" \
               -- \
               "THREADS=8 place-global" \
-              "THREADS=6 test-cells test-compliance test-eco-check test-model reset-sim test-reset-sim bench" \
+              "THREADS=6 test-cells test-compliance test-eco-check test-model reset-sim test-reset-sim bench \
+               eco-bench" \
               -- \
               "THREADS=2 $(CI_PLACED) compliance check-floorplan" \
               "THREADS=1 $(CI_PLACED) test-floorplan-check" \

@@ -1279,3 +1279,48 @@ the immediate and fill beat registers (section 11), after the first clock
 tree had clocked the gates 90 to 160 ps ahead of their registers. Each
 later RTL change needs a reason from a report, a review or a failing test,
 and is listed with that reason in the README.
+
+18 Release 1.1
+==============
+
+18.1 Change
+-----------
+
+Release 1.1 changes one rule at the registers. When several units end with
+an address error in one cycle, the error record takes the oldest of them in
+acceptance order, where release 1.0 took the lowest-numbered (interface
+specification, section 12.3). The select in ``haast_lsu`` masks each fault
+bit with the fault bits of the units that the age matrix of section 5 marks
+as older, in place of the lower-numbered ones. A faulting unit's age row and
+column change only when it accepts again, which is at the earliest on the
+edge that records the error, so the matrix orders every pair of faulting
+units. The change adds loads to the age matrix and no register.
+
+Release 1.0 stays buildable as it was signed off. Its ``rtl/`` and ``tb/``
+are locked, and the change is a patch (``eco/rtl.patch``) that the Makefile
+applies to a copy, with the bench's change in ``eco/tb.patch``. The
+reference model takes the release as an option.
+
+18.2 ECO
+--------
+
+Release 1.1 is made from release 1.0's routed database by the script
+``eco/apply.tcl``, not by a new implementation. The patched RTL is
+synthesized by the same script and cells as release 1.0. The fan-in cones of
+the 69 error record registers (``eco/registers.txt``) are copied from that
+netlist into the database, with register, port and macro names as the links,
+and the gates of the old cones that are left without loads are removed. The
+new cells are placed at the mean of their pins and legalized with every other
+cell locked. Only the changed nets are routed, and setup and hold are then
+repaired on the new logic alone, on extracted parasitics. The fill goes back
+in under its old names wherever it still fits.
+
+18.3 Sign-off
+-------------
+
+Release 1.1 has its own sign-off configuration with the locked limits of
+release 1.0. Its equivalence check compares the ECO database with the patched
+netlist, and its frozen table compares it with release 1.0's final database,
+keeping the ports, pin shapes, pin order, outline, clock tree and the place of
+every cell that stays. Its goals bound the cells added and removed and the
+nets routed again, from the size of the cones.

@@ -147,14 +147,19 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 CELL_GDS     := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp
+# $(call stream_gds,flow folder)
+define stream_gds
 	$(call run,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW_DIR)/klayout.lyt \
-	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_DIR),$(FLOW_DIR)/6_3_tech.log)
-	$(call run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=haast_lsu -rd in_def=$(FLOW_DIR)/6_final.def \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(1),$(1)/6_3_tech.log)
+	$(call run,GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=haast_lsu -rd in_def=$(1)/6_final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py,$(FLOW_DIR)/6_4_gds.log)
+	  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(1)/6_4_gds.log)
+endef
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp
+	$(call stream_gds,$(FLOW_DIR))
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets

@@ -1,0 +1,836 @@
+# ----------------------------------------------------------------------
+# apply.tcl  Functional ECO on the routed release database
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set base_dir   $::env(FLOW_DIR)
+set flow_dir   $::env(ECO_FLOW)
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+set step $::env(ECO_STEP)
+set start_db [dict get {
+  before  base
+  edit    base
+  route   6_1_eco_global.odb
+  extract 6_2_eco_routed.odb
+  repair  6_2_eco_routed.odb
+  final   6_3_eco_repaired.odb
+} $step]
+if {$start_db eq "base"} {
+  read_db $base_dir/6_final.odb
+} else {
+  read_db $flow_dir/$start_db
+}
+read_libraries {ss ff}
+set_dont_use $dont_use_cells
+source $rc_script
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------
+# Shared procedures
+# ----------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, so both corners read the same
+# parasitics.
+proc read_both {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_line {label} {
+  set fields {}
+  foreach corner {ss ff} {
+    lappend fields [format "%s setup WNS %7.1f TNS %9.1f hold WNS %7.1f" $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min]]
+  }
+  set line [format "%-26s %s" $label [join $fields "   "]]
+  puts $line
+  return $line
+}
+
+# Functional mode and shift, as sign-off times them
+proc slack_summary {label} {
+  set_case_analysis 0 [get_ports scan_en]
+  set func [slack_line "$label, func"]
+  unset_case_analysis [get_ports scan_en]
+  set free [slack_line "$label, scan_en free"]
+  return [list $func $free]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The pins of a net with each cell's master, place and orientation. A net
+# whose list differs after an edit is routed again.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+proc is_filler {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+proc snapshot_nets {} {
+  set signatures [dict create]
+  foreach net [signal_nets] {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+  return $signatures
+}
+
+# Every cell that was there before and kept its master is locked while the
+# new and resized ones are legalised, and gets its status back after. The
+# new cells keep a site free on each side, because packed at the mean of
+# their pins they left the router 37 markers it did not clear.
+proc legalize_new {masters} {
+  set locked {}
+  set moving {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER FIXED}} {
+      continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      lappend locked [list $inst [$inst getPlacementStatus] [$inst getLocation]]
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend moving $name
+    }
+  }
+  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+  detailed_placement
+  set moved 0
+  foreach entry $locked {
+    lassign $entry inst status location
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "ECO: $moved locked cells moved in legalisation"
+  }
+}
+
+# Changed nets lose their wires and are routed again, new nets are routed
+# for the first time. The names go to a list for the figures.
+proc route_changed {before list_file} {
+  set changed {}
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      $net clearGuides
+      lappend changed $name
+    }
+  }
+  set stream [open $list_file w]
+  puts $stream [join $changed \n]
+  close $stream
+  return [llength $changed]
+}
+
+proc masters_now {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_filler $inst]} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+proc write_lines {file lines} {
+  set stream [open $file w]
+  puts -nonewline $stream [join $lines \n]
+  if {[llength $lines]} {
+    puts $stream ""
+  }
+  close $stream
+}
+
+proc read_lines {file} {
+  set stream [open $file r]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  return $lines
+}
+
+# OpenDB escapes the brackets of a flat instance name.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+if {$step eq "before"} {
+
+  # ----------------------------------------------------------------------
+  # Release figures
+  # ----------------------------------------------------------------------
+
+  # The release database is extracted here, in a session that writes no
+  # database, because extraction drops the router's patches.
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/6_0_base.spef
+  read_both $flow_dir/6_0_base.spef
+  read_sdc $::env(FUNC_SDC)
+  write_lines $report_dir/eco_before.txt [slack_summary "release"]
+
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_before_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_before_hold.rpt
+  exit
+}
+
+if {$step eq "edit"} {
+
+  # ----------------------------------------------------------------------
+  # Start state
+  # ----------------------------------------------------------------------
+
+  set start_masters [masters_now]
+  set lines {}
+  dict for {name master} $start_masters {
+    lappend lines [list $name $master]
+  }
+  write_lines $flow_dir/eco_start_cells.txt $lines
+
+  # The fillers are taken out so that the new cells find room, and put back
+  # in the last step under their own names wherever they still fit.
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+      lappend lines [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  write_lines $flow_dir/eco_fillers.txt $lines
+  remove_fillers
+  puts "ECO: [llength $lines] fillers set aside"
+
+  set before [snapshot_nets]
+
+  # ----------------------------------------------------------------------
+  # New cones
+  # ----------------------------------------------------------------------
+
+  # Each token of the cone file names a new net, or the net that a leaf
+  # register, macro or port already drives in this database.
+  set nets [dict create]
+  set created_nets {}
+  set new_cells {}
+  set loads {}
+  foreach line [read_lines $::env(ECO_CONES)] {
+    set words [regexp -all -inline {\S+} $line]
+    set kind [lindex $words 0]
+    switch $kind {
+      net {
+        set name [lindex $words 1]
+        if {[$block findNet $name] ne "NULL"} {
+          error "ECO: net $name exists already"
+        }
+        dict set nets $name [odb::dbNet_create $block $name]
+        lappend created_nets $name
+      }
+      leaf {
+        lassign $words - token source object pin
+        switch $source {
+          register - macro {
+            set inst [$block findInst [db_name $object]]
+            if {$inst eq "NULL"} {
+              error "ECO: leaf $source $object is not in the database"
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+              set net [odb::dbNet_create $block $token]
+              $iterm connect $net
+              lappend created_nets $token
+              puts "ECO: $object/$pin was open, now drives $token"
+            }
+          }
+          port {
+            set bterm [$block findBTerm $object]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+              error "ECO: port $object is not in the database"
+            }
+            set net [$bterm getNet]
+          }
+        }
+        dict set nets $token $net
+      }
+      cell {
+        set pins [lassign $words - name master_name]
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+          error "ECO: no master $master_name"
+        }
+        if {$master_name in $dont_use_cells} {
+          error "ECO: $master_name is not approved"
+        }
+        if {[$block findInst $name] ne "NULL"} {
+          error "ECO: cell $name exists already"
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        foreach {pin token} $pins {
+          [$inst findITerm $pin] connect [dict get $nets $token]
+        }
+        lappend new_cells $inst
+      }
+      load {
+        lassign $words - register pin token
+        lappend loads [list $register $pin $token]
+      }
+      default {
+        error "ECO: cannot read cone line: $line"
+      }
+    }
+  }
+  puts "ECO: [llength $new_cells] cells and [llength $created_nets] nets of the new cones created"
+
+  # ----------------------------------------------------------------------
+  # Register inputs
+  # ----------------------------------------------------------------------
+
+  set old_nets {}
+  foreach entry $loads {
+    lassign $entry register pin token
+    set inst [$block findInst [db_name $register]]
+    if {$inst eq "NULL"} {
+      error "ECO: register $register is not in the database"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      lappend old_nets $old
+      $iterm disconnect
+    }
+    $iterm connect [dict get $nets $token]
+  }
+  puts "ECO: [llength $loads] register inputs moved to the new cones"
+
+  # ----------------------------------------------------------------------
+  # Dead logic
+  # ----------------------------------------------------------------------
+
+  # Removal starts at the nets that the registers left and walks back
+  # through drivers whose every output is left without a load. Registers,
+  # macros, clock cells, taps and fill stay, whatever they drive. Nets are
+  # carried by name, because a pass can destroy a net that is still listed.
+  set removed {}
+  set work [lsort -unique [lmap net $old_nets {$net getName}]]
+  while {[llength $work]} {
+    set next {}
+    foreach name $work {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set driver ""
+      set loaded 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loaded
+        }
+      }
+      if {$loaded} {
+        continue
+      }
+      if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        continue
+      }
+      set master [$driver getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"
+          || [$driver isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set dead 1
+      set outputs {}
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          if {[llength [$pin_net getBTerms]] || [llength [$pin_net getITerms]] > 1} {
+            set dead 0
+          }
+          lappend outputs [$pin_net getName]
+        } else {
+          lappend inputs [$pin_net getName]
+        }
+      }
+      if {!$dead} {
+        continue
+      }
+      lappend removed [list [$driver getName] [$master getName]]
+      odb::dbInst_destroy $driver
+      foreach pin_name [lsort -unique [concat $outputs $inputs]] {
+        set pin_net [$block findNet $pin_name]
+        if {[llength [$pin_net getITerms]] == 0 && [llength [$pin_net getBTerms]] == 0} {
+          odb::dbNet_destroy $pin_net
+        } elseif {$pin_name in $inputs} {
+          lappend next $pin_name
+        }
+      }
+    }
+    set work [lsort -unique $next]
+  }
+  write_lines $flow_dir/eco_removed_cells.txt $removed
+  puts "ECO: [llength $removed] cells of the old cones removed"
+
+  # ----------------------------------------------------------------------
+  # Placement of the new cells
+  # ----------------------------------------------------------------------
+
+  # Each new cell starts at the mean of the pins it connects to, the new
+  # cells among them at their places of the last pass. A leaf net counts
+  # only its driver, since its other loads lie anywhere on the die.
+  proc center {rect} {
+    return [list [expr {([$rect xMin] + [$rect xMax]) / 2.0}] [expr {([$rect yMin] + [$rect yMax]) / 2.0}]]
+  }
+
+  set leaf_nets {}
+  foreach token [dict keys $nets] {
+    if {$token ni $created_nets} {
+      lappend leaf_nets [dict get $nets $token]
+    }
+  }
+  set is_new [dict create]
+  foreach inst $new_cells {
+    dict set is_new [$inst getName] 1
+  }
+  set core [$block getCoreArea]
+  lassign [center $core] core_x core_y
+  foreach inst $new_cells {
+    set place([$inst getName]) [list $core_x $core_y]
+  }
+  set pins_of [dict create]
+  foreach inst $new_cells {
+    set fixed {}
+    set movable {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$net in $leaf_nets} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend fixed [center [$other getBBox]]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lappend fixed [center [$bterm getBBox]]
+        }
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $is_new [$other_inst getName]]} {
+          lappend movable [$other_inst getName]
+        } else {
+          lappend fixed [center [$other getBBox]]
+        }
+      }
+    }
+    dict set pins_of [$inst getName] [list $fixed $movable]
+  }
+  for {set pass 0} {$pass < 40} {incr pass} {
+    foreach inst $new_cells {
+      set name [$inst getName]
+      lassign [dict get $pins_of $name] fixed movable
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach point $fixed {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+        incr count
+      }
+      foreach other $movable {
+        set sum_x [expr {$sum_x + [lindex $place($other) 0]}]
+        set sum_y [expr {$sum_y + [lindex $place($other) 1]}]
+        incr count
+      }
+      if {$count} {
+        set place($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
+    }
+  }
+  foreach inst $new_cells {
+    lassign $place([$inst getName]) x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+    $inst setPlacementStatus PLACED
+  }
+
+  legalize_new $start_masters
+  global_connect
+
+  set displacement 0.0
+  foreach inst $new_cells {
+    lassign $place([$inst getName]) x y
+    lassign [center [$inst getBBox]] placed_x placed_y
+    set displacement [expr {$displacement + abs($placed_x - $x) + abs($placed_y - $y)}]
+  }
+  set micron [$block getDbUnitsPerMicron]
+  puts [format "ECO: %d new cells legalised, mean displacement %.2f um" [llength $new_cells] \
+    [expr {$displacement / [llength $new_cells] / $micron}]]
+
+  # ----------------------------------------------------------------------
+  # Global route of the changed nets
+  # ----------------------------------------------------------------------
+
+  set changed [route_changed $before $flow_dir/eco_nets_edit.txt]
+  puts "ECO: $changed nets to route"
+  # Only nets without guides are routed, and the wires of every other net
+  # are obstacles that already take their tracks. The flow's adjustments
+  # count that room twice: with them, the first 1,758 nets still overflowed
+  # after 30 extra iterations of 12 s each.
+  set_global_routing_layer_adjustment M2-M7 0.10
+  global_route \
+    -guide_file $flow_dir/route_eco.guide \
+    -congestion_iterations 30 \
+    -congestion_report_file $report_dir/congestion_eco.rpt \
+    -allow_congestion \
+    -verbose
+
+  write_lines $flow_dir/eco_added_cells.txt [lmap inst $new_cells {$inst getName}]
+  write_db $flow_dir/6_1_eco_global.odb
+
+  set_routed_rc
+  estimate_parasitics -global_routing
+  read_sdc $::env(FUNC_SDC)
+  slack_summary "global route"
+
+  # The estimate holds for every net, so the release's paths read worse
+  # here than extracted. The changed registers are judged on their own.
+  set endpoints [get_pins [lmap entry $loads {string cat [db_name [lindex $entry 0]] / [lindex $entry 1]}]]
+  set setup [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_max}]]
+  set hold  [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_min}]]
+  puts [format "ECO: changed registers at global route, setup %.1f ps, hold %.1f ps" $setup $hold]
+  report_checks -to $endpoints -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_global_setup.rpt
+  report_checks -to $endpoints -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_global_hold.rpt
+  exit
+}
+
+if {$step eq "route"} {
+
+  # ----------------------------------------------------------------------
+  # Detailed route
+  # ----------------------------------------------------------------------
+
+  set_thread_count $::env(THREADS)
+  detailed_route \
+    -output_drc $report_dir/eco_drc_route.rpt \
+    -verbose 1
+  write_db $flow_dir/6_2_eco_routed.odb
+  exit
+}
+
+if {$step eq "extract"} {
+
+  # ----------------------------------------------------------------------
+  # Parasitics of the routed ECO
+  # ----------------------------------------------------------------------
+
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/6_2_eco_routed.spef
+  read_both $flow_dir/6_2_eco_routed.spef
+  read_sdc $::env(FUNC_SDC)
+  write_lines $report_dir/eco_routed.txt [slack_summary "routed"]
+  exit
+}
+
+if {$step eq "repair"} {
+
+  # ----------------------------------------------------------------------
+  # Timing on the routed ECO
+  # ----------------------------------------------------------------------
+
+  read_both $flow_dir/6_2_eco_routed.spef
+  read_sdc $::env(FUNC_SDC)
+  slack_summary "routed"
+
+  # Sign-off's clocks carry the same uncertainty as the constraints here,
+  # and the release signed off at +6.4 ps of setup and +10.1 ps of hold,
+  # so the ECO keeps setup above zero and hold above 10 ps.
+  set setup_target 0
+  set hold_target  10
+  set setup [worst_slack -max]
+  set hold  [worst_slack -min]
+  if {$setup >= $setup_target && $hold >= $hold_target} {
+    puts [format "ECO: no repair, setup %.1f ps and hold %.1f ps meet the targets" $setup $hold]
+    write_db $flow_dir/6_3_eco_repaired.odb
+    exit
+  }
+  puts [format "ECO: repair, setup %.1f ps against %d, hold %.1f ps against %d" \
+    $setup $setup_target $hold $hold_target]
+
+  # ----------------------------------------------------------------------
+  # Repair on the new logic
+  # ----------------------------------------------------------------------
+
+  # Every cell and net of the release is dont_touch during repair, so that
+  # only the new cones are sized and only their nets get hold buffers.
+  set start_masters [dict create]
+  foreach line [read_lines $flow_dir/eco_start_cells.txt] {
+    dict set start_masters {*}$line
+  }
+  set added [dict create]
+  foreach name [read_lines $flow_dir/eco_added_cells.txt] {
+    dict set added $name 1
+  }
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  set held_nets {}
+  foreach net [signal_nets] {
+    set new_net 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $added [[$iterm getInst] getName]]} {
+        set new_net 1
+      }
+    }
+    if {!$new_net && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+
+  set masters [masters_now]
+  set before [snapshot_nets]
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+  repair_timing -hold -hold_margin $hold_target
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  slack_summary "repaired"
+
+  legalize_new $masters
+  global_connect
+
+  set changed [route_changed $before $flow_dir/eco_nets_repair.txt]
+  puts "ECO: $changed nets to route after repair"
+  set_global_routing_layer_adjustment M2-M7 0.10
+  global_route \
+    -guide_file $flow_dir/route_eco_repair.guide \
+    -congestion_iterations 30 \
+    -congestion_report_file $report_dir/congestion_eco_repair.rpt \
+    -allow_congestion
+  detailed_route \
+    -output_drc $report_dir/eco_drc_repair.rpt \
+    -verbose 1
+  write_db $flow_dir/6_3_eco_repaired.odb
+  exit
+}
+
+if {$step eq "final"} {
+
+  # ----------------------------------------------------------------------
+  # Fill
+  # ----------------------------------------------------------------------
+
+  # A filler set aside comes back under its own name unless a new or
+  # resized cell now covers part of its site. The rest of the gaps, where
+  # old cones were, get new fillers.
+  set start_masters [dict create]
+  foreach line [read_lines $flow_dir/eco_start_cells.txt] {
+    dict set start_masters {*}$line
+  }
+  set covered [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+      set box [$inst getBBox]
+      dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set restored 0
+  set dropped 0
+  foreach line [read_lines $flow_dir/eco_fillers.txt] {
+    lassign $line name master_name x y orient
+    set master [$db findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $covered $y]} {
+      foreach span [dict get $covered $y] {
+        lassign $span left end
+        if {$x < $end && $right > $left} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {!$free} {
+      incr dropped
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setSourceType DIST
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  puts "ECO: $restored fillers restored, $dropped left out under new cells"
+
+  set fillers {}
+  foreach flavour {L R SL} {
+    lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+  }
+  filler_placement -prefix ECO_FILLER_ $fillers
+  set new_fillers 0
+  foreach inst [$block getInsts] {
+    if {[string match ECO_FILLER_* [$inst getName]]} {
+      incr new_fillers
+    }
+  }
+  global_connect
+  check_placement -verbose
+
+  set unrouted 0
+  foreach net [signal_nets] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    error "ECO: $unrouted nets have no wires"
+  }
+
+  # The database and DEF are written before extraction, which would drop
+  # the router's patches.
+  write_db  $flow_dir/6_final.odb
+  write_def $flow_dir/6_final.def
+  write_verilog $flow_dir/6_final.v
+
+  # ----------------------------------------------------------------------
+  # Figures
+  # ----------------------------------------------------------------------
+
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/6_final.spef
+  read_both $flow_dir/6_final.spef
+  read_sdc $::env(FUNC_SDC)
+  set after [slack_summary "ECO"]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_final_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_final_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_final_limits.rpt
+
+  set final_masters [masters_now]
+  set added {}
+  set resized {}
+  dict for {name master} $final_masters {
+    if {![dict exists $start_masters $name]} {
+      lappend added $name
+    } elseif {[dict get $start_masters $name] ne $master} {
+      lappend resized $name
+    }
+  }
+  set removed {}
+  dict for {name master} $start_masters {
+    if {![dict exists $final_masters $name]} {
+      lappend removed $name
+    }
+  }
+  write_lines $flow_dir/eco_added_cells.txt $added
+
+  set rerouted {}
+  foreach list [glob -nocomplain $flow_dir/eco_nets_*.txt] {
+    foreach name [read_lines $list] {
+      if {$name ne "" && [$block findNet $name] ne "NULL"} {
+        lappend rerouted $name
+      }
+    }
+  }
+  set rerouted [lsort -unique $rerouted]
+
+  set drc_file $report_dir/eco_drc_route.rpt
+  if {[file exists $report_dir/eco_drc_repair.rpt]} {
+    set drc_file $report_dir/eco_drc_repair.rpt
+  }
+  set markers 0
+  foreach line [read_lines $drc_file] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+
+  set lines [list \
+    [format "%-26s %d" "cells added" [llength $added]] \
+    [format "%-26s %d" "cells removed" [llength $removed]] \
+    [format "%-26s %d" "cells resized" [llength $resized]] \
+    [format "%-26s %d" "nets rerouted" [llength $rerouted]] \
+    [format "%-26s %d" "fillers removed" $dropped] \
+    [format "%-26s %d" "fillers added" $new_fillers] \
+    [format "%-26s %d" "DRC markers" $markers] \
+    {*}[read_lines $report_dir/eco_before.txt] \
+    {*}$after]
+  write_lines $report_dir/eco_figures.txt $lines
+  foreach line $lines {
+    puts "ECO: $line"
+  }
+
+  # ----------------------------------------------------------------------
+  # Picture
+  # ----------------------------------------------------------------------
+
+  exec klayout -zz -r eco/picture.py \
+    -rd def_file=$flow_dir/6_final.def \
+    -rd png_file=$flow_dir/eco.png \
+    -rd added_file=$flow_dir/eco_added_cells.txt \
+    -rd lef_files=[join [concat [list $tech_lef] $cell_lefs $macro_lefs]]
+  exit
+}
+
+error "ECO: unknown ECO_STEP $step"

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# haast_lsu_eco.toml  Sign-off configuration of release 1.1
+# ----------------------------------------------------------------------
+
+include  = ["signoff/haast_lsu.limits.toml", "signoff/haast_lsu_block.toml", "eco/frozen_except.toml"]
+design   = "eco/design.json"
+
+# About 63,000 placed cells with 20 SRAMs, as in release 1.0
+patience = 3
+
+# The ECO's folder and release 1.0's flow folder follow ECO_FLOW and
+# FLOW_DIR of the Makefile (signoff run ... -D flow=DIR -D base=DIR).
+[vars]
+flow = "build/eco/flow"
+base = "build/flow"
+
+# Equivalence is proved against the patched RTL's netlist
+[files]
+synth = "build/eco/synth/haast_lsu.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Release 1.0 kept
+# ----------------------------------------------------------------------
+
+# The except list of eco/frozen_except.toml names the removed cells.
+[frozen]
+start  = "$base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the removed cells are the gates of the error record registers' old fan-in cones, which the new cones left without loads; no other cell moves or goes"
+
+[[rebuilt]]
+committed = "eco/frozen_except.toml"
+built     = "$flow/frozen_except.toml"
+
+# ----------------------------------------------------------------------
+# Size of the ECO
+# ----------------------------------------------------------------------
+
+# The new cones of the 69 registers hold 974 cells in the patched netlist,
+# and hold repair adds buffers on their nets alone.
+[[goal]]
+figure = "cells_added"
+max    = 1100
+
+# The old cones hold 621 cells that nothing else reads.
+[[goal]]
+figure = "cells_removed"
+max    = 621
+
+# Repair sizes only new cells, so no cell of release 1.0 changes.
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The new cones' own nets, the nets that gain a new load and those that
+# the router takes from its neighbours' tracks
+[[goal]]
+figure = "nets_rerouted"
+max    = 2000
