@@ -186,6 +186,10 @@ proc read_lines {file} {
   return $lines
 }
 
+proc center {rect} {
+  return [list [expr {([$rect xMin] + [$rect xMax]) / 2.0}] [expr {([$rect yMin] + [$rect yMax]) / 2.0}]]
+}
+
 # OpenDB escapes the brackets of a flat instance name.
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -419,10 +423,6 @@ if {$step eq "edit"} {
   # Each new cell starts at the mean of the pins it connects to, the new
   # cells among them at their places of the last pass. A leaf net counts
   # only its driver, since its other loads lie anywhere on the die.
-  proc center {rect} {
-    return [list [expr {([$rect xMin] + [$rect xMax]) / 2.0}] [expr {([$rect yMin] + [$rect yMax]) / 2.0}]]
-  }
-
   set leaf_nets {}
   foreach token [dict keys $nets] {
     if {$token ni $created_nets} {
@@ -494,6 +494,58 @@ if {$step eq "edit"} {
       }
     }
   }
+  # ----------------------------------------------------------------------
+  # Leaf buffers
+  # ----------------------------------------------------------------------
+
+  # A leaf register drives the new cone through a buffer beside it when the
+  # cone's first gates lie more than 10 um away. Without the buffer the new
+  # wire loaded the unit adders' inputs, and their paths lost up to 33 ps.
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set leaf_limit [expr {10 * [$block getDbUnitsPerMicron]}]
+  set buffered 0
+  foreach net $leaf_nets {
+    set driver ""
+    set cone_pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[dict exists $is_new [[$iterm getInst] getName]]} {
+        lappend cone_pins $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [center [$driver getBBox]] driver_x driver_y
+    set far 0
+    foreach iterm $cone_pins {
+      lassign $place([[$iterm getInst] getName]) x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_limit} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    incr buffered
+    set name eco_leaf_$buffered
+    if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      error "ECO: $name exists already"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm $cone_pins {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set place($name) [list $driver_x $driver_y]
+    lappend new_cells $buffer
+  }
+  puts "ECO: $buffered leaf nets buffered beside their registers"
+
   foreach inst $new_cells {
     lassign $place([$inst getName]) x y
     set width [[$inst getMaster] getWidth]
@@ -536,20 +588,27 @@ if {$step eq "edit"} {
   write_lines $flow_dir/eco_added_cells.txt [lmap inst $new_cells {$inst getName}]
   write_db $flow_dir/6_1_eco_global.odb
 
+  # The changed nets take their global-route estimate and every other net
+  # its extracted parasitics of the release. Reading a SPEF drops every
+  # estimate, so both go in one file. The coupling of removed nets is
+  # still in the release's SPEF, which the reader reports net by net.
   set_routed_rc
-  estimate_parasitics -global_routing
+  estimate_parasitics -global_routing -spef_file $flow_dir/6_1_estimate.spef
+  exec python3 eco/spef_merge.py $flow_dir/6_0_base.spef $flow_dir/6_1_estimate_ss.spef \
+    $flow_dir/6_1_global.spef
+  suppress_message STA 1648
+  suppress_message STA 1650
+  read_both $flow_dir/6_1_global.spef
   read_sdc $::env(FUNC_SDC)
   slack_summary "global route"
 
-  # The estimate holds for every net, so the release's paths read worse
-  # here than extracted. The changed registers are judged on their own.
   set endpoints [get_pins [lmap entry $loads {string cat [db_name [lindex $entry 0]] / [lindex $entry 1]}]]
   set setup [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_max}]]
   set hold  [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_min}]]
   puts [format "ECO: changed registers at global route, setup %.1f ps, hold %.1f ps" $setup $hold]
-  report_checks -to $endpoints -path_delay max -group_path_count 5 -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_global_setup.rpt
-  report_checks -to $endpoints -path_delay min -group_path_count 5 -format full_clock_expanded \
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_global_hold.rpt
   exit
 }
@@ -588,6 +647,7 @@ if {$step eq "repair"} {
   # Timing on the routed ECO
   # ----------------------------------------------------------------------
 
+  file delete -force $flow_dir/eco_nets_repair.txt $report_dir/eco_drc_repair.rpt
   read_both $flow_dir/6_2_eco_routed.spef
   read_sdc $::env(FUNC_SDC)
   slack_summary "routed"
@@ -659,6 +719,10 @@ if {$step eq "repair"} {
 
   set changed [route_changed $before $flow_dir/eco_nets_repair.txt]
   puts "ECO: $changed nets to route after repair"
+  if {$changed == 0} {
+    write_db $flow_dir/6_3_eco_repaired.odb
+    exit
+  }
   set_global_routing_layer_adjustment M2-M7 0.10
   global_route \
     -guide_file $flow_dir/route_eco_repair.guide \

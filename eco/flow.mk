@@ -29,8 +29,8 @@ $(ECO_FLOW)/cones.stamp: $(ECO_NETLIST) FORCE
 
 # Every stage reads the release database, so a new one runs them all.
 $(ECO_FLOW)/eco.stamp: $(FLOW_DIR)/6_final.odb $(ECO_CONES) $(DONT_USE) FORCE
-	@$(STAMP) $@ $< $(ECO_CONES) $(FUNC_SDC) $(DONT_USE) flow/settings.tcl eco/apply.tcl eco/picture.py eco/wires.py \
-	  -- ECO_THREADS=$(ECO_THREADS)
+	@$(STAMP) $@ $< $(ECO_CONES) $(FUNC_SDC) $(DONT_USE) flow/settings.tcl eco/apply.tcl eco/spef_merge.py \
+	  eco/picture.py eco/wires.py -- ECO_THREADS=$(ECO_THREADS)
 
 $(ECO_FLOW)/gds.stamp: $(ECO_FLOW)/6_final.odb FORCE
 	@$(STAMP) $@ $(ECO_FLOW)/6_final.def flow/settings.tcl
@@ -74,7 +74,7 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_3_eco_repaired.odb
 	$(call run,$(call ECO_STAGE,final),$(ECO_FLOW)/6_4_final.log)
 	@grep "^ECO: " $(ECO_FLOW)/6_4_final.log
 	@$(PYTHON) eco/wires.py $(FLOW_DIR)/6_final.def $(ECO_FLOW)/6_final.def \
-	  --list $(ECO_FLOW)/eco_nets_rewired.txt > $(ECO_FLOW)/reports/eco_wires.txt
+	  --list $(ECO_FLOW)/eco_rewired_nets.txt > $(ECO_FLOW)/reports/eco_wires.txt
 	@cat $(ECO_FLOW)/reports/eco_wires.txt | tee -a $(ECO_FLOW)/reports/eco_figures.txt
 
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/gds.stamp

@@ -38,11 +38,12 @@ built     = "$flow/frozen_except.toml"
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# The new cones of the 69 registers hold 974 cells in the patched netlist,
-# and hold repair adds buffers on their nets alone.
+# The new cones of the 69 registers hold 974 cells in the patched netlist.
+# Each of their 400 or so leaf registers may get one buffer beside it, and
+# repair adds buffers on the new nets alone.
 [[goal]]
 figure = "cells_added"
-max    = 1100
+max    = 1500
 
 # The old cones hold 621 cells that nothing else reads.
 [[goal]]
@@ -62,4 +63,4 @@ max    = 0
 # the router takes from its neighbours' tracks
 [[goal]]
 figure = "nets_rerouted"
-max    = 2000
+max    = 2600
