@@ -24,7 +24,10 @@ gds   = "$flow/6_final.gds"
 # Release 1.0 kept
 # ----------------------------------------------------------------------
 
-# The except list of eco/frozen_except.toml names the removed cells.
+# The except list of eco/frozen_except.toml names the removed cells. It
+# was made from run R9's release 1.0 database. Two builds of release 1.0
+# differ in their hold buffers, so a new build of it needs the list made
+# again (make eco-except-list), and the rebuilt check below fails until then.
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -45,10 +48,12 @@ built     = "$flow/frozen_except.toml"
 figure = "cells_added"
 max    = 1500
 
-# The old cones hold 621 cells that nothing else reads.
+# The old cones hold 611 synthesized gates that nothing else reads, and
+# the hold buffers that the release build put on their nets (10 in run
+# R8's database, 18 in run R9's).
 [[goal]]
 figure = "cells_removed"
-max    = 621
+max    = 650
 
 # Repair sizes only new cells, so no cell of release 1.0 changes.
 [[goal]]

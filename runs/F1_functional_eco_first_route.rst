@@ -1,0 +1,56 @@
+.. ----------------------------------------------------------------------
+.. F1_functional_eco_first_route.rst  First routed release 1.1 ECO
+.. ----------------------------------------------------------------------
+
+=================================
+F1 First routed release 1.1 ECO
+=================================
+
+1 Run
+=====
+
+The release 1.1 ECO (``eco/apply.tcl``, the working copy before commit
+af4df4d) was run by hand on run R8's final database, with the patched RTL
+synthesized by ``flow/synth.tcl``, on six threads beside other runs. It
+replaced the fan-in cones of the 69 error record registers and routed the
+changed nets::
+
+    ECO: 403237 fillers set aside
+    ECO: 974 cells and 974 nets of the new cones created
+    ECO: 69 register inputs moved to the new cones
+    ECO: 621 cells of the old cones removed
+    ECO: 974 new cells legalised, mean displacement 2.68 um
+    ECO: 1758 nets to route
+
+2 Results
+=========
+
+The detailed route of the 1,758 nets started at 8,534 markers and needed 40
+passes, 40 min 48 s, to reach none. The new cells stand among routed wires,
+so most of the first pass's markers were shorts with neighbours that the
+router then moved. Timing after extraction is compared with R8's below.
+
+.. table:: Table 1. Run R8's database before and after the ECO
+
+   ======================  ================  =================
+   Item                    R8                F1, routed
+   ======================  ================  =================
+   Setup WNS at SS         +6.4 ps           -14.9 ps
+   Setup TNS at SS         0                 -72.8 ps
+   Hold WNS at SS, FF      +26.9, +10.1 ps   +27.6, +9.7 ps
+   Cells added, removed    \-                974, 621
+   Router markers          0                 0 (pass 39)
+   ======================  ================  =================
+
+The missing paths were not in the new cones. The new cones' first gates
+were placed at the mean of their pins, away from the unit registers that
+they read, and their wires loaded the nets of those registers, which also
+feed the units' EA adders. The adder paths lost up to 33 ps.
+
+3 Fix
+=====
+
+Commit 28ca70a drives the new cone from a buffer beside its leaf register
+when the cone's first gates lie more than 10 um away, and judges the
+global route on the release's extracted parasitics with estimates for the
+changed nets alone. The repair stage was not run on this database.
