@@ -183,6 +183,71 @@ the effect of an operation.
 |     | the hold of E1 and E2.         |          |                                        |                                    |
 +-----+--------------------------------+----------+----------------------------------------+------------------------------------+
 
+1.2 Release 1.1
+---------------
+
+The release 1.1 change, which records the oldest of several same-cycle
+address errors, was reviewed against the requirements, the specification and
+the interface specification by working same-cycle errors with reused and
+cancelled units, errors after a core reset, a unit that accepts in its own
+fault cycle and an error that meets an APB clear through it. The select
+itself showed no fault. The findings below (V1 to V10) concern the bench,
+the sign-off configuration, the ECO's plan and the documents, and each was
+fixed.
+
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| ID    | Failing case                     | Severity   | Fix                                      | Covered by                           |
++=======+==================================+============+==========================================+======================================+
+| V1    | The release 1.1 bench patch was  | low        | eco/tb.patch gives the bench's record    | ``errors`` run of the patched bench, |
+|       | still empty, so the bench        |            | model the 1.1 rule and adds directed     | which fails on release 1.0's RTL.    |
+|       | checked the 1.0 rule and a       |            | cases with two and three errors where    |                                      |
+|       | mutant of the new select would   |            | unit number and age disagree.            |                                      |
+|       | survive.                         |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| V2    | The release 1.1 sign-off         | medium     | The configuration keeps ports, pins, pin | ``frozen`` check of the release 1.1  |
+|       | configuration had no frozen      |            | order, outline, clock tree and placement | sign-off.                            |
+|       | table, so a moved pin or a       |            | of release 1.0's final database.         |                                      |
+|       | rebuilt clock tree would pass.   |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| V3    | Keeping the placement conflicts  | medium     | The ECO removes the dead gates, and the  | ``frozen`` and ``equiv`` checks of   |
+|       | with removing the gates of the   |            | frozen table names them as exceptions    | the release 1.1 sign-off.            |
+|       | old select, and keeping them     |            | with the reason.                         |                                      |
+|       | leaves dead cells.               |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| V4    | Interface section 12.3 said that | low        | Section 12.3 limits the rule to errors   | ``errors`` run, older error ending   |
+|       | the record holds the fault that  |            | that end in one cycle, and section 16    | after a younger one.                 |
+|       | the core reports, which fails    |            | adds the older error that ends later.    |                                      |
+|       | when an older error ends after a |            |                                          |                                      |
+|       | younger one.                     |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| V5    | The patch's comment claimed that | low        | The comment gives the real reason: a     | Review only.                         |
+|       | a faulting unit is busy, while   |            | unit's age row and column change only    |                                      |
+|       | its fault bit is high after busy |            | when it accepts again.                   |                                      |
+|       | falls.                           |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| V6    | Interface section 5 named only   | low        | It names sections 10 and 12.3.           | None.                                |
+|       | section 10 as a user of          |            |                                          |                                      |
+|       | acceptance order.                |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| V7    | ID reads the same in both        | low        | Section 17 says that the release cannot  | None.                                |
+|       | releases, which section 17 did   |            | be read at the registers.                |                                      |
+|       | not say.                         |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| V8    | The specification did not        | low        | Specification section 18 describes the   | None.                                |
+|       | describe release 1.1, and the    |            | release, and the row names cycles 1 and  |                                      |
+|       | cancel row of section 16 named   |            | 2.                                       |                                      |
+|       | cycle 1 alone.                   |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| V9    | The reference model sorted       | low        | Under release 1.1 the model refuses      | ``make test-model``.                 |
+|       | errors without an acceptance     |            | errors without a distinct acceptance     |                                      |
+|       | order in input order under the   |            | order.                                   |                                      |
+|       | 1.1 rule.                        |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+| V10   | The Makefile included the ECO's  | low        | Both landed together.                    | CI.                                  |
+|       | rules before their file existed. |            |                                          |                                      |
++-------+----------------------------------+------------+------------------------------------------+--------------------------------------+
+
+
 2 Covering tests
 ================
 

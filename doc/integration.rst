@@ -392,6 +392,31 @@ failed on each of the seven items that ``tests/cases/views/expected.txt``
 lists.
 
 
+8.3 Release 1.1
+---------------
+
+Release 1.1 is an ECO on release 1.0's final database, and it keeps the
+ports, pin shapes, pin order, outline, clock tree and the place of every cell
+that stays. Its views are made by ``make eco-views`` in ``build/eco/views``
+and read back in the same way. What a parent must take again is listed
+below.
+
+===========================  ==========================================================
+View                         Release 1.1 against release 1.0
+===========================  ==========================================================
+GDS, netlist, SPEF           Changed: new cells and nets around ``u_apb``'s error
+                             record, and the neighbours' wires that the router moved
+LEF                          Expected identical, because the pins and outline are kept
+SDC for each mode            Expected identical, because the constraints and the clock
+                             tree are kept
+Liberty at SS and FF         May differ where the leaf buffers of the new logic load a
+                             register that also drives a port
+===========================  ==========================================================
+
+No release 1.1 database has yet passed its sign-off, and no release 1.1
+views have been compared with release 1.0's, so the expected rows above are
+not yet confirmed.
+
 9 Timing models
 ===============
 

@@ -50,6 +50,9 @@ not exist. The record of each run is in the file named in its first column.
    ``R8_release_run.rst`` (R8)          3672360  sign-off       +6.4     0.0      +10.1     0         0       20,611
    ``P9_ci_through_global...`` (P9)     28959a7  global place.  \-       \-       \-        \-        \-      \-
    ``P9_ci_through_global...`` (P10)    e41bb5b  global place.  \-       \-       \-        \-        \-      \-
+   ``F1_functional_eco_first...`` (F1)  af4df4d  ECO route      -14.9    -0.073   +9.7      \-        0       \-
+   F2 (in ``R9_release_1_1_run.rst``)   28ca70a  ECO route      stopped  \-       \-        \-        1       \-
+   ``R9_release_1_1_run.rst`` (R9)      28ca70a  sign-off       +3.3     0.0      +8.2      0         0       20,606
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -130,3 +133,8 @@ Notes on the table:
   global-route stage. Its verdict was SIGNOFF PASS. Its timing and hold are
   sign-off's, its DRC count is the router's after its last pass, and its
   area is the one after the ECO stage. It is the run of release 1.0.
+- F1 and F2 are ECO runs of release 1.1 on run R8's final database. Their
+  timing is the ECO's own on extracted parasitics at SS (hold at FF), and
+  their DRC count is the router's. F2 was stopped in its 53rd pass with one
+  marker. The R9 row is its release 1.0 build and sign-off, and its
+  record gives the ECO's figures.

@@ -20,6 +20,30 @@ the 16 banks in two rows, the crossbar spine between the rows, the
 flip-flops (green) among the standard cells (blue), and the M7 wires
 (violet, stippled).
 
+## Releases
+
+The releases of the block are listed below. Release 1.1 is the first change
+made to a released block. It is an ECO on release 1.0's routed database, and
+release 1.0 stays buildable as it was signed off.
+
+| Release | Commit | Content | Sign-off | Runs |
+|---|---|---|---|---|
+| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 (clean checkout of 28ca70a, at 30030af for its checks) |
+| 1.1 | not released | release 1.0 with the error record taking the oldest of several same-cycle address errors | open: no ECO database has been through the whole sign-off (below) | F1, R9 |
+
+Release 1.1 changes one rule at the registers. When more than one unit ends
+with an address error in one cycle, `ERR_EA_LO`, `ERR_EA_HI` and `ERR_INFO`
+record the oldest of them in acceptance order, which is program order,
+where release 1.0 recorded the lowest-numbered (interface specification,
+sections 12.3 and 17). `ERR_STATUS` and `ERR_COUNT` keep their rules, and
+nothing else at the ports changes. The RTL and testbench changes are the
+patches `eco/rtl.patch` and `eco/tb.patch`, which `make` applies to a copy
+of the locked `rtl/` and `tb/`. The ECO (`eco/apply.tcl`) copies the fan-in
+cones of the 69 error record registers from the patched netlist into
+release 1.0's final database, removes the gates left without loads, places
+the new cells with every other cell locked, routes the changed nets and
+repairs timing on the new logic alone (specification, section 18).
+
 ## Release 1.0
 
 Release 1.0 is commit 3672360. `make signoff` from a clean checkout (run
@@ -31,13 +55,16 @@ during its global route; the two differ only in run records and
 
 and with the scan shift simulation, the four-state reset simulation, the
 compliance report, the floorplan check and the view read-back all passing
-(8 of 8 steps). The block is signed off. Nothing stands in
-`signoff/pending`. Flat timing across a hierarchy does not apply, because
-the block is flat. The commits after 3672360 change documents, run
-records, a comment in the sign-off configuration, the layout picture's
-drawing and the CI steps (the placement rule is split at global placement,
-and CI checks a legalized copy of it). The block's flow runs the same tool
-commands as in R8.
+(8 of 8 steps). Release 1.0 is signed off. Flat timing across a hierarchy
+does not apply, because the block is flat.
+
+Run R9 rebuilt release 1.0 from a clean checkout of commit 28ca70a, with the
+same flow commands, and signed it off again (SIGNOFF PASS, 8 of 8 steps).
+Its database is not identical to R8's: the clock-tree repair and the later
+hold buffers differ from build to build, and R9's block has 231 more
+components. Its margins were smaller: setup +3.3 ps at SS, hold +8.2 ps at
+FF, clock-pin slew 59.8 ps at TT against 60 allowed, and port-register skew
+48.3 ps against 58.8.
 
 Every figure below names the run that made it. The runs are recorded in
 `runs/`, and `runs/runs.rst` holds the table of runs. Unless a row says
@@ -79,6 +106,29 @@ and the IR drop are estimates. The power figure counts each macro at its
 own Liberty power plus the fixed 3.5 mW (bank) or 2.5 mW (tag) that the
 sign-off configuration adds for it, so most of it is macro power.
 
+## Release 1.1
+
+Release 1.1 is not signed off. Its sources, bench and ECO flow are in
+place, and the parts that need no layout pass:
+
+| Item | Result | Run, commit |
+|---|---|---|
+| Bench on the patched copy, 12 runs | 16 of 16 items; the `errors` run fails on release 1.0's RTL | `make eco-bench`, 28ca70a |
+| Coverage, lines and branches | passes | `make eco-bench`, 28ca70a |
+| Mutants caught (full draw, control draw) | 29 of 30, 20 of 20 | `make eco-bench`, 28ca70a |
+| Reference model, both rules | 44 of 44 tests | `make test-model`, bbfa4ca |
+| Frozen items on the ECO's placed database | ports, pins, pin order, outline, clock tree kept; placement kept but for the 621 removed cells | `signoff run --only frozen` on F1's edit stage (R8's database) |
+
+The ECO's detailed route is its weak stage. Each new cell stands among
+routed wires, so the router moves neighbours, and its last markers take
+many passes. On R8's database it needed 40 passes (41 min) in run F1, and
+kept one M3 spacing marker from pass 32 to 53 in run F2, which was stopped.
+In run R9 the ECO on R9's own release 1.0 database had come down to 5
+markers by pass 40 when this was written. No ECO database has yet been
+through `signoff run signoff/haast_lsu_eco.toml`, and `runs/signoff.csv`
+holds no figures of it, so its record check cannot pass until such a run
+is recorded.
+
 ## Closed and open
 
 Closed:
@@ -102,6 +152,17 @@ Closed:
   netlist, SPEF at SS and FF and an SDC for each mode, each read back.
 
 Open:
+- Release 1.1 is not signed off (section above). Its ECO database has not
+  been through the whole sign-off, its figures are not recorded, and the
+  ECO's detailed route takes 40 or more passes to clear its last markers.
+- The except list of the frozen check (`eco/frozen_except.toml`) names the
+  cells that the ECO removed from run R9's release 1.0 database. Builds of
+  release 1.0 differ in their hold buffers (R8's and R9's), so the ECO on
+  another build removes other buffers, and the rebuilt check fails until
+  `make eco-except-list` writes the list again.
+- A build of release 1.0 is not repeatable bit for bit: R8 and R9 part in
+  the clock-tree stage. R9 met the clock-pin slew limit with 0.2 ps to
+  spare and setup with 3.3 ps, so another build can miss either.
 - CI is about half a minute over the 15 minutes asked for: 15 min 31 s
   from a fresh clone (run P10), after three attempts. The function group
   now runs beside the flow (P8, 21 min 35 s), the flow stops at global
@@ -164,8 +225,9 @@ flow runs through synthesis, floorplan, power grid and timing-driven global
 placement with scan stitching on eight threads, and beside it, on six, the
 approved-cell-list check and its bad input, the compliance report's bad
 input, the ECO pin check and its bad input, the reference-model tests, the
-four-state reset simulation and its bad input, and the bench with coverage
-and mutants through `signoff run --only lock,design,bench,coverage,mutants`.
+four-state reset simulation and its bad input, the bench with coverage
+and mutants through `signoff run --only lock,design,bench,coverage,mutants`,
+and the same for release 1.1 on the patched copy (`make eco-bench`).
 Last, on a legal copy of the global placement, the compliance report, the
 floorplan and scan check and its bad inputs, the scan shift simulation and
 its bad input, and `signoff run --early` run side by side. The placement
@@ -173,14 +235,21 @@ repair runs in `make signoff` alone. From a fresh clone with an empty
 `HOME` it took 15 min 31 s (run P10, commit e41bb5b) and 15 min 24 s (run
 P9), within the 20 minutes that CI aims at and about half a minute over the
 15 minutes asked for. Timing-driven global placement is most of it and took
-605 to 743 s for the same 471 iterations (runs P8 to P10).
+605 to 743 s for the same 471 iterations (runs P8 to P10). The release 1.1
+steps run in the function group beside placement, which took 185 s of the
+placement's 877 s in P10. `make eco-bench` alone took 6 minutes on two
+threads beside other runs. CI with it has not been timed here.
 
-`make signoff` rebuilds the block to GDS and the hand-off views, reads the
-views back and damages them (`test-views`), runs the whole `signoff run` on
-the block, and then the project's own checks on the routed block: the scan
-shift simulation through every chain, the four-state reset simulation, the
-compliance report and the floorplan check. It runs outside CI and took 87
-minutes on twelve threads of this machine (run R8). Other targets:
+`make signoff` rebuilds release 1.0 to GDS, and then runs two groups side
+by side. The first makes release 1.0's hand-off views, reads them back and
+damages them (`test-views`), runs the whole `signoff run` on the block, and
+then the project's own checks on the routed block: the scan shift
+simulation through every chain, the four-state reset simulation, the
+compliance report and the floorplan check. The second runs the release 1.1
+ECO on release 1.0's final database and the same views, sign-off and checks
+on its result (`eco-*` targets). It runs outside CI. Release 1.0 alone took
+87 minutes on twelve threads of this machine (run R8), and R9's release 1.0
+part about two hours beside other runs. Other targets:
 
 | Target | Result |
 |---|---|
@@ -199,6 +268,11 @@ minutes on twelve threads of this machine (run R8). Other targets:
 | `make reset-sim`, `make scan-sim` | four-state reset simulation, scan shift simulation |
 | `make compliance` | instances outside the approved list and the Vt mix of the placed design |
 | `make check-floorplan` | floorplan, pin-side, macro and scan-chain check of the placed design |
+| `make eco-source`, `eco-synth` | the patched copy of `rtl/` and `tb/` in `build/eco/source/`, and its netlist |
+| `make eco`, `eco-gds` | the release 1.1 ECO on `build/flow/6_final.odb`, in `build/eco/flow/` |
+| `make eco-bench` | bench, coverage and mutants of release 1.1 through `signoff` |
+| `make eco-views`, `eco-signoff-run`, `eco-scan-sim`, `eco-reset-sim`, `eco-compliance`, `eco-check-floorplan` | release 1.1's views and checks |
+| `make eco-except-list` | writes `eco/frozen_except.toml` from the last ECO run |
 
 The ECO stage (`flow/eco.tcl`) times the routed database on extracted
 parasitics at SS and FF, edits it where setup or hold still miss, and then
@@ -229,7 +303,8 @@ sign-off configuration takes it as `-D flow=DIR`.
 | `sdc/` | constraints by mode |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
 | `scripts/` | approved cell list, compliance report, floorplan check, scan shift simulation and build utilities |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `eco/` | release 1.1: RTL and bench patches, the ECO script and its make rules, the frozen exceptions |
+| `signoff/` | sign-off configurations of both releases, the specification's limits and the pending list |
 | `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | run table and run records |
 | `tests/` | tests and their inputs (`tests/cases/`) |
