@@ -40,12 +40,22 @@ router then moved. Timing after extraction is compared with R8's below.
    Hold WNS at SS, FF      +26.9, +10.1 ps   +27.6, +9.7 ps
    Cells added, removed    \-                974, 621
    Router markers          0                 0 (pass 39)
+   Nets with new wires     \-                1,399
    ======================  ================  =================
 
 The missing paths were not in the new cones. The new cones' first gates
-were placed at the mean of their pins, away from the unit registers that
-they read, and their wires loaded the nets of those registers, which also
-feed the units' EA adders. The adder paths lost up to 33 ps.
+stood about 20 um from the units' ``operand_a`` registers that they read,
+and their wires loaded those registers' nets, which also feed the EA
+adders. The path into ``u_unit.address_fault`` went from +18.7 ps to
+-14.9 ps. The global-route timing of the ECO, read on the release's
+extracted parasitics with estimates for the changed nets, had predicted
+-16.1 ps.
+
+The repair stage holds every cell and net of the release fixed, so it could
+not mend these paths and changed nothing. The final stage put the fill
+back (3,431 fillers taken out, 2,882 put in) and wrote the database. The
+router changed the wires of 1,399 nets, 615 of them neighbours of the
+changed nets.
 
 3 Fix
 =====
@@ -53,4 +63,5 @@ feed the units' EA adders. The adder paths lost up to 33 ps.
 Commit 28ca70a drives the new cone from a buffer beside its leaf register
 when the cone's first gates lie more than 10 um away, and judges the
 global route on the release's extracted parasitics with estimates for the
-changed nets alone. The repair stage was not run on this database.
+changed nets alone. F1's final database went through the whole release 1.1
+sign-off as well (section 4).
