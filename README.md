@@ -118,16 +118,19 @@ place, and the parts that need no layout pass:
 | Mutants caught (full draw, control draw) | 29 of 30, 20 of 20 | `make eco-bench`, 28ca70a |
 | Reference model, both rules | 44 of 44 tests | `make test-model`, bbfa4ca |
 | Frozen items on the ECO's placed database | ports, pins, pin order, outline, clock tree kept; placement kept but for the 621 removed cells | `signoff run --only frozen` on F1's edit stage (R8's database) |
+| Whole sign-off of F1's final database (before the leaf buffers) | 26 checks passed, equivalence, DRC and LVS among them; failed: setup -14.9 ps at SS, the except list (R9's, not R8's), rebuilt, nets rerouted | `signoff run signoff/haast_lsu_eco.toml`, F1 |
 
 The ECO's detailed route is its weak stage. Each new cell stands among
 routed wires, so the router moves neighbours, and its last markers take
 many passes. On R8's database it needed 40 passes (41 min) in run F1, and
 kept one M3 spacing marker from pass 32 to 53 in run F2, which was stopped.
-In run R9 the ECO on R9's own release 1.0 database had come down to 5
-markers by pass 40 when this was written. No ECO database has yet been
-through `signoff run signoff/haast_lsu_eco.toml`, and `runs/signoff.csv`
-holds no figures of it, so its record check cannot pass until such a run
-is recorded.
+In run R9 the ECO on R9's own release 1.0 database had come down to one
+marker by pass 50 when this was written. F1's database, made before the
+leaf buffers, went through the whole `signoff run signoff/haast_lsu_eco.toml`
+and failed on setup, which the leaf buffers address. No database of the
+current script has been through it yet, and `runs/signoff.csv` holds no
+figures of release 1.1, so its record check cannot pass until such a run is
+recorded.
 
 ## Closed and open
 
