@@ -163,6 +163,15 @@ Open:
   release 1.0 differ in their hold buffers (R8's and R9's), so the ECO on
   another build removes other buffers, and the rebuilt check fails until
   `make eco-except-list` writes the list again.
+- The ECO's repair stage holds every cell and net of release 1.0 fixed, so
+  it can mend only the new logic. Its branch that routes repaired nets
+  again has never run, and the script's own stops (a locked cell moved, a
+  name taken, a net left without wires) have not been seen to fail on a
+  bad input.
+- `duplicates` finds code that the release 1.1 change repeats:
+  `eco/picture.py` against `flow/picture.py`, the net and slack procedures
+  of `eco/apply.tcl` against `flow/eco.tcl`, and a repeated block inside
+  `eco/apply.tcl`. They were left as they are while run R9 used them.
 - A build of release 1.0 is not repeatable bit for bit: R8 and R9 part in
   the clock-tree stage. R9 met the clock-pin slew limit with 0.2 ps to
   spare and setup with 3.3 ps, so another build can miss either.
