@@ -99,4 +99,18 @@ wire buffers::
 At global route, with the release's extracted parasitics on every other
 net, setup at SS read +3.3 ps and hold at FF +8.0 ps, the release's own
 figures, and the changed registers had 464.7 ps of setup and 77.0 ps of
-hold. The detailed route fell from 8,914 markers to 9 by pass 36.
+hold. The detailed route fell from 8,914 markers to 9 by pass 36 and to one
+by pass 49. It then held that marker, and pass 53, a stubborn-tiles pass,
+had run for more than 15 minutes at 08:44, as F2's had on R8's database.
+The ECO's later stages, views and sign-off had not started then.
+
+5 Diagnosis
+===========
+
+The ECO's new cells are legalized into rows whose wires are already
+routed, so nearly every new pin meets a neighbour's wire, and the first
+pass has about 8,900 markers for some 2,200 changed nets. The router clears
+most of them in 15 passes, and then a few markers where new cells stand
+close together take the rest of its schedule. Spacing the new cells apart
+(placement padding) and placing them in the emptiest rows near their pins
+are the fixes to try next, judged by the first passes' marker counts.

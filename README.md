@@ -124,8 +124,9 @@ The ECO's detailed route is its weak stage. Each new cell stands among
 routed wires, so the router moves neighbours, and its last markers take
 many passes. On R8's database it needed 40 passes (41 min) in run F1, and
 kept one M3 spacing marker from pass 32 to 53 in run F2, which was stopped.
-In run R9 the ECO on R9's own release 1.0 database had come down to one
-marker by pass 50 when this was written. F1's database, made before the
+In run R9 the ECO on R9's own release 1.0 database came down to one
+marker by pass 49 and was held in its 53rd pass when this was written, with
+its later stages, views and sign-off still to run. F1's database, made before the
 leaf buffers, went through the whole `signoff run signoff/haast_lsu_eco.toml`
 and failed on setup, which the leaf buffers address. No database of the
 current script has been through it yet, and `runs/signoff.csv` holds no
