@@ -195,7 +195,7 @@ SIGNOFF_STEPS := "gds" \
                  "THREADS=6 views test-views signoff-run scan-sim-final reset-sim compliance-final \
                   check-floorplan-final" \
                  "THREADS=8 eco-gds eco-views eco-test-views eco-signoff-run eco-scan-sim eco-reset-sim \
-                  eco-compliance eco-check-floorplan"
+                  eco-compliance eco-check-floorplan eco-views-compare"
 
 .PHONY: signoff signoff-run scan-sim-final compliance-final check-floorplan-final
 
@@ -235,7 +235,7 @@ TEST_STEPS := "THREADS=8 cells" \
               -- \
               "THREADS=8 place-global" \
               "THREADS=6 test-cells test-compliance test-eco-check test-model reset-sim test-reset-sim bench \
-               eco-bench" \
+               eco-bench test-eco-markers test-eco-stops" \
               -- \
               "THREADS=2 $(CI_PLACED) compliance check-floorplan" \
               "THREADS=1 $(CI_PLACED) test-floorplan-check" \

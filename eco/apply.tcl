@@ -68,6 +68,26 @@ proc slack_summary {label} {
   return [list $func $free]
 }
 
+# The database is extracted, and both corners read its parasitics again
+# with the constraints. Returns the slack lines of slack_summary.
+proc extract_and_time {spef label} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_both $spef
+  read_sdc $::env(FUNC_SDC)
+  return [slack_summary $label]
+}
+
+# The five worst setup and hold paths of each group, to PREFIX_setup.rpt
+# and PREFIX_hold.rpt
+proc report_paths {prefix} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > ${prefix}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > ${prefix}_hold.rpt
+}
+
 proc signal_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -105,11 +125,44 @@ proc snapshot_nets {} {
   return $signatures
 }
 
+# Under each M7 supply stripe the grid stacks vias from the M2 rails up
+# to M7 at every row, with pads on M3 to M6. A new cell whose pins lie
+# under such a stack found no access among the routed wires: in run G1
+# the router left eight shorts and spacing markers with VDD's M3 pads at
+# x 31.72 to 32.00 um through three mending rounds. While the new cells
+# are legalised, a placement blockage covers each stripe and 0.1 um on
+# either side, and it is removed after.
+proc stripe_blockages {} {
+  set block [ord::get_db_block]
+  set margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set blockages {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: no supply net $name"
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+          continue
+        }
+        lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [$box yMin] \
+          [expr {[$box xMax] + $margin}] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $blockages]} {
+    error "ECO: no M7 supply stripes found"
+  }
+  return $blockages
+}
+
 # Every cell that was there before and kept its master is locked while the
 # new and resized ones are legalised, and gets its status back after. The
-# new cells keep a site free on each side, because packed at the mean of
-# their pins they left the router 37 markers it did not clear.
-proc legalize_new {masters} {
+# new cells keep PADDING sites free on each side, because packed at the
+# mean of their pins they left the router 37 markers it did not clear, and
+# stay clear of the supply stripes' via stacks.
+proc legalize_new {masters {padding 1}} {
   set locked {}
   set moving {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -124,8 +177,13 @@ proc legalize_new {masters} {
       lappend moving $name
     }
   }
-  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+  set_placement_padding -instances [get_cells $moving] -left $padding -right $padding
+  set blockages [stripe_blockages]
   detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  puts "ECO: [llength $moving] cells legalised clear of [llength $blockages] supply stripes"
   set moved 0
   foreach entry $locked {
     lassign $entry inst status location
@@ -146,18 +204,146 @@ proc route_changed {before list_file} {
   foreach net [signal_nets] {
     set name [$net getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      $net clearGuides
-      lappend changed $name
+      lappend changed $net
     }
   }
-  set stream [open $list_file w]
-  puts $stream [join $changed \n]
+  return [unroute $changed $list_file w]
+}
+
+# The nets lose their wires and guides, and their names go to the list
+# (access w or a).
+proc unroute {nets list_file access} {
+  set names {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    lappend names [$net getName]
+  }
+  set stream [open $list_file $access]
+  puts $stream [join $names \n]
   close $stream
-  return [llength $changed]
+  return [llength $names]
+}
+
+# The markers of a detailed route's report, each as its type and the
+# names of the nets and cells it lists.
+proc read_markers {file} {
+  set markers {}
+  if {![file exists $file]} {
+    error "ECO: no report $file"
+  }
+  set stream [open $file r]
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      lappend markers [list [string trim [string range $line 15 end]] {} {}]
+    } elseif {[string match "srcs:*" $line]} {
+      if {![llength $markers]} {
+        close $stream
+        error "ECO: cannot read marker line: $line"
+      }
+      lassign [lindex $markers end] type nets insts
+      foreach source [lrange [split $line " "] 1 end] {
+        if {[string match "net:*" $source]} {
+          lappend nets [string range $source 4 end]
+        } elseif {[string match "inst:*" $source]} {
+          lappend insts [string range $source 5 end]
+        }
+      }
+      lset markers end [list $type $nets $insts]
+    } elseif {$line ne "" && ![string match "bbox = *" $line] && ![string match "comment:*" $line]} {
+      close $stream
+      error "ECO: cannot read marker line: $line"
+    }
+  }
+  close $stream
+  return $markers
+}
+
+# A marker that the router's passes left is mended by routing again its
+# nets and the signal nets of the standard cells it names, with the other
+# wires as they stand. Their wires and guides go, and the names are added
+# to the list for the figures.
+proc mend_markers {markers list_file} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach marker $markers {
+    lassign $marker type nets insts
+    foreach name $nets {
+      lappend names $name
+    }
+    foreach name $insts {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return [unroute $nets $list_file a]
+}
+
+# Global route of the nets without guides, which are the changed ones.
+# The wires of every other net are obstacles that already take their
+# tracks, and the flow's adjustments count that room twice: with them, the
+# first 1,758 nets still overflowed after 30 extra iterations of 12 s each.
+proc route_global {name} {
+  global flow_dir report_dir
+  set_global_routing_layer_adjustment M2-M7 0.10
+  global_route \
+    -guide_file $flow_dir/route_eco_$name.guide \
+    -congestion_iterations 30 \
+    -congestion_report_file $report_dir/congestion_eco_$name.rpt \
+    -allow_congestion \
+    -verbose
+}
+
+# The globally routed nets are routed in detail with every other wire in
+# place. The router's passes end at a fixed count: in runs F2 and R9 the
+# last marker held through ten passes of up to 50 minutes each, while run
+# F1 ended clean at pass 40. Markers that are left are mended in up to
+# three rounds of 20 passes each, and any marker after those stops the ECO.
+proc route_detail {name} {
+  global flow_dir report_dir
+  set drc_file $report_dir/eco_drc_$name.rpt
+  set list_file $flow_dir/eco_nets_mend_$name.txt
+  file delete -force $list_file
+  set passes 40
+  for {set round 0} {$round <= 3} {incr round} {
+    if {$round > 0} {
+      route_global ${name}_mend_$round
+    }
+    detailed_route \
+      -output_drc $drc_file \
+      -droute_end_iter $passes \
+      -verbose 1
+    set markers [read_markers $drc_file]
+    puts "ECO: detailed route $name, round $round, [llength $markers] markers"
+    if {![llength $markers] || $round == 3} {
+      break
+    }
+    file copy -force $drc_file $report_dir/eco_drc_${name}_$round.rpt
+    set count [mend_markers $markers $list_file]
+    puts "ECO: $count nets of the markers routed again"
+    set passes 20
+  }
+  if {[llength $markers]} {
+    error "ECO: [llength $markers] markers left after detailed route $name"
+  }
 }
 
 proc masters_now {} {
@@ -195,6 +381,16 @@ proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# The pin of a cell named as in the netlist; WHAT names the cell's role in
+# the stop message.
+proc db_iterm {name pin what} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "ECO: $what $name is not in the database"
+  }
+  return [$inst findITerm $pin]
+}
+
 if {$step eq "before"} {
 
   # ----------------------------------------------------------------------
@@ -203,16 +399,8 @@ if {$step eq "before"} {
 
   # The release database is extracted here, in a session that writes no
   # database, because extraction drops the router's patches.
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_dir/6_0_base.spef
-  read_both $flow_dir/6_0_base.spef
-  read_sdc $::env(FUNC_SDC)
-  write_lines $report_dir/eco_before.txt [slack_summary "release"]
-
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_before_setup.rpt
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_before_hold.rpt
+  write_lines $report_dir/eco_before.txt [extract_and_time $flow_dir/6_0_base.spef "release"]
+  report_paths $report_dir/eco_before
   exit
 }
 
@@ -269,11 +457,7 @@ if {$step eq "edit"} {
         lassign $words - token source object pin
         switch $source {
           register - macro {
-            set inst [$block findInst [db_name $object]]
-            if {$inst eq "NULL"} {
-              error "ECO: leaf $source $object is not in the database"
-            }
-            set iterm [$inst findITerm $pin]
+            set iterm [db_iterm $object $pin "leaf $source"]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
               set net [odb::dbNet_create $block $token]
@@ -328,11 +512,7 @@ if {$step eq "edit"} {
   set old_nets {}
   foreach entry $loads {
     lassign $entry register pin token
-    set inst [$block findInst [db_name $register]]
-    if {$inst eq "NULL"} {
-      error "ECO: register $register is not in the database"
-    }
-    set iterm [$inst findITerm $pin]
+    set iterm [db_iterm $register $pin register]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
       lappend old_nets $old
@@ -554,7 +734,13 @@ if {$step eq "edit"} {
     $inst setPlacementStatus PLACED
   }
 
-  legalize_new $start_masters
+  # The new cones' cells, placed at the mean of their pins, heap up on the
+  # error record's registers: in run F4, 300 of them lay in a column 5 um
+  # wide, where the router left 17 markers at pass 40. Two free sites on
+  # each side spread them further. The global placer did not serve: with
+  # every other cell fixed it diverged at a density of 0.6 (GPL-0305) and
+  # was not converging at 0.8.
+  legalize_new $start_masters 2
   global_connect
 
   set displacement 0.0
@@ -573,17 +759,7 @@ if {$step eq "edit"} {
 
   set changed [route_changed $before $flow_dir/eco_nets_edit.txt]
   puts "ECO: $changed nets to route"
-  # Only nets without guides are routed, and the wires of every other net
-  # are obstacles that already take their tracks. The flow's adjustments
-  # count that room twice: with them, the first 1,758 nets still overflowed
-  # after 30 extra iterations of 12 s each.
-  set_global_routing_layer_adjustment M2-M7 0.10
-  global_route \
-    -guide_file $flow_dir/route_eco.guide \
-    -congestion_iterations 30 \
-    -congestion_report_file $report_dir/congestion_eco.rpt \
-    -allow_congestion \
-    -verbose
+  route_global edit
 
   write_lines $flow_dir/eco_added_cells.txt [lmap inst $new_cells {$inst getName}]
   write_db $flow_dir/6_1_eco_global.odb
@@ -602,14 +778,23 @@ if {$step eq "edit"} {
   read_sdc $::env(FUNC_SDC)
   slack_summary "global route"
 
-  set endpoints [get_pins [lmap entry $loads {string cat [db_name [lindex $entry 0]] / [lindex $entry 1]}]]
+  # The timer's names of flat registers escape their brackets, which a
+  # pattern cannot match, so each bracket matches as a wildcard. A pattern
+  # can then match other registers of the same record, which are changed
+  # registers too.
+  set endpoints {}
+  foreach entry $loads {
+    lassign $entry register pin
+    set pins [get_pins -quiet [string map {[ * ] *} $register]/$pin]
+    if {![llength $pins]} {
+      error "ECO: no timing pin for $register/$pin"
+    }
+    lappend endpoints {*}$pins
+  }
   set setup [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_max}]]
   set hold  [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_min}]]
   puts [format "ECO: changed registers at global route, setup %.1f ps, hold %.1f ps" $setup $hold]
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_global_setup.rpt
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_global_hold.rpt
+  report_paths $report_dir/eco_global
   exit
 }
 
@@ -620,9 +805,7 @@ if {$step eq "route"} {
   # ----------------------------------------------------------------------
 
   set_thread_count $::env(THREADS)
-  detailed_route \
-    -output_drc $report_dir/eco_drc_route.rpt \
-    -verbose 1
+  route_detail route
   write_db $flow_dir/6_2_eco_routed.odb
   exit
 }
@@ -633,11 +816,7 @@ if {$step eq "extract"} {
   # Parasitics of the routed ECO
   # ----------------------------------------------------------------------
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_dir/6_2_eco_routed.spef
-  read_both $flow_dir/6_2_eco_routed.spef
-  read_sdc $::env(FUNC_SDC)
-  write_lines $report_dir/eco_routed.txt [slack_summary "routed"]
+  write_lines $report_dir/eco_routed.txt [extract_and_time $flow_dir/6_2_eco_routed.spef "routed"]
   exit
 }
 
@@ -647,16 +826,19 @@ if {$step eq "repair"} {
   # Timing on the routed ECO
   # ----------------------------------------------------------------------
 
-  file delete -force $flow_dir/eco_nets_repair.txt $report_dir/eco_drc_repair.rpt
+  file delete -force $flow_dir/eco_nets_repair.txt $flow_dir/eco_nets_mend_repair.txt \
+    $report_dir/eco_drc_repair.rpt
   read_both $flow_dir/6_2_eco_routed.spef
   read_sdc $::env(FUNC_SDC)
   slack_summary "routed"
 
   # Sign-off's clocks carry the same uncertainty as the constraints here,
-  # and the release signed off at +6.4 ps of setup and +10.1 ps of hold,
-  # so the ECO keeps setup above zero and hold above 10 ps.
+  # and its slack of release 1.0 was within 0.2 ps of this session's (run
+  # R9: setup +3.3 ps, hold +8.2 ps against +8.0 here). The ECO keeps setup
+  # above zero and hold above 5 ps. A hold target above the release's own
+  # worst path would send repair after paths whose cells it may not touch.
   set setup_target 0
-  set hold_target  10
+  set hold_target  5
   set setup [worst_slack -max]
   set hold  [worst_slack -min]
   if {$setup >= $setup_target && $hold >= $hold_target} {
@@ -723,15 +905,8 @@ if {$step eq "repair"} {
     write_db $flow_dir/6_3_eco_repaired.odb
     exit
   }
-  set_global_routing_layer_adjustment M2-M7 0.10
-  global_route \
-    -guide_file $flow_dir/route_eco_repair.guide \
-    -congestion_iterations 30 \
-    -congestion_report_file $report_dir/congestion_eco_repair.rpt \
-    -allow_congestion
-  detailed_route \
-    -output_drc $report_dir/eco_drc_repair.rpt \
-    -verbose 1
+  route_global repair
+  route_detail repair
   write_db $flow_dir/6_3_eco_repaired.odb
   exit
 }
@@ -820,15 +995,8 @@ if {$step eq "final"} {
   # Figures
   # ----------------------------------------------------------------------
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_dir/6_final.spef
-  read_both $flow_dir/6_final.spef
-  read_sdc $::env(FUNC_SDC)
-  set after [slack_summary "ECO"]
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_final_setup.rpt
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 3 > $report_dir/eco_final_hold.rpt
+  set after [extract_and_time $flow_dir/6_final.spef "ECO"]
+  report_paths $report_dir/eco_final
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_final_limits.rpt
 
   set final_masters [masters_now]

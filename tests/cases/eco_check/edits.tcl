@@ -5,13 +5,7 @@
 source flow/settings.tcl
 source flow/eco_pins.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_libraries ss
-read_verilog tests/cases/eco_check/block.v
-link_design eco_block
+source tests/cases/eco_check/read_block.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
