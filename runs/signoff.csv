@@ -17,3 +17,21 @@ haast_lsu,setup_slack_ns,-0.000183
 haast_lsu,synth_cells,50101
 haast_lsu,timed_endpoints,24654
 haast_lsu,wire_length_um,760661
+haast_lsu_eco,bench_load_hit_cycles,4
+haast_lsu_eco,bench_ops_per_kcycle,1000
+haast_lsu_eco,bench_ops_per_kcycle_mixed,860
+haast_lsu_eco,bench_workload_end_ns,3770.3
+haast_lsu_eco,bench_workload_start_ns,947.9
+haast_lsu_eco,cell_area_um2,7822.08
+haast_lsu_eco,core_area_um2,35539.6
+haast_lsu_eco,die_area_um2,37234.4
+haast_lsu_eco,excepted_endpoints,720
+haast_lsu_eco,exceptions,26
+haast_lsu_eco,hold_slack_ns,0.00965
+haast_lsu_eco,max_delays_ns,1.176
+haast_lsu_eco,period_ns,1.176
+haast_lsu_eco,power_mw,132.7
+haast_lsu_eco,setup_slack_ns,0.004226
+haast_lsu_eco,synth_cells,50325
+haast_lsu_eco,timed_endpoints,24654
+haast_lsu_eco,wire_length_um,775513
