@@ -401,21 +401,34 @@ that stays. Its views are made by ``make eco-views`` in ``build/eco/views``
 and read back in the same way. What a parent must take again is listed
 below.
 
-===========================  ==========================================================
-View                         Release 1.1 against release 1.0
-===========================  ==========================================================
-GDS, netlist, SPEF           Changed: new cells and nets around ``u_apb``'s error
-                             record, and the neighbours' wires that the router moved
-LEF                          Expected identical, because the pins and outline are kept
-SDC for each mode            Expected identical, because the constraints and the clock
-                             tree are kept
-Liberty at SS and FF         May differ where the leaf buffers of the new logic load a
-                             register that also drives a port
-===========================  ==========================================================
+The views of run R11's two databases, compared by ``make eco-views-compare``
+(byte for byte, and line by line for text views), differ as listed below.
 
-No release 1.1 database has yet passed its sign-off, and no release 1.1
-views have been compared with release 1.0's, so the expected rows above are
-not yet confirmed.
+.. table:: Release 1.1 views against release 1.0's (run R11)
+
+   ====================  =========  ======================================================
+   View                  Result     What the parent takes again
+   ====================  =========  ======================================================
+   Abstract LEF          identical  nothing: pins, outline and blockages are kept
+   SDC, shift mode       identical  nothing
+   SDC, functional mode  differs    the new file: the reference register of the port
+                                    delays (``-reference_pin``) is another dirty-bit
+                                    flip-flop of ``u_fill`` in 2,154 lines, because the
+                                    router moved clock wires, while every delay value stays
+   Liberty, SS and FF    differs    the new files: 3,570 value lines at SS and 3,571 at FF,
+                                    371 of them by more than 1 ps at SS; the largest is
+                                    ``iss_fault[0]``, whose clock-to-output at SS is up to
+                                    44.6 ps earlier, since its register now drives the new
+                                    logic through a buffer; the area is 20,201.8 um2
+                                    against 20,143.9
+   Netlist, SPEF         differs    the new files: new cells and nets of the error record,
+                                    and the wires that the router moved
+   GDS                   differs    the new file
+   ====================  =========  ======================================================
+
+A parent that reads the block through its Liberty times the west ports
+again with the new views. The ports, their sides and their order do not
+change, so the floorplan and the routing at the top stay as they are.
 
 9 Timing models
 ===============

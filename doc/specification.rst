@@ -1311,9 +1311,14 @@ the 69 error record registers (``eco/registers.txt``) are copied from that
 netlist into the database, with register, port and macro names as the links,
 and the gates of the old cones that are left without loads are removed. The
 new cells are placed at the mean of their pins and legalized with every other
-cell locked. Only the changed nets are routed, and setup and hold are then
-repaired on the new logic alone, on extracted parasitics. The fill goes back
-in under its old names wherever it still fits.
+cell locked. A leaf register whose new gates lie more than 10 um away drives
+them through a buffer beside it, so that the new wire does not load its old
+paths. Only the changed nets are routed. The router's passes end at pass 40,
+and each marker that is left is mended by routing its nets again, in at most
+three rounds; a marker after them stops the ECO. Setup and hold are then
+repaired on the new logic alone, on extracted parasitics, to setup above 0
+and hold above 5 ps. The fill goes back in under its old names wherever it
+still fits.
 
 18.3 Sign-off
 -------------
@@ -1322,5 +1327,8 @@ Release 1.1 has its own sign-off configuration with the locked limits of
 release 1.0. Its equivalence check compares the ECO database with the patched
 netlist, and its frozen table compares it with release 1.0's final database,
 keeping the ports, pin shapes, pin order, outline, clock tree and the place of
-every cell that stays. Its goals bound the cells added and removed and the
-nets routed again, from the size of the cones.
+every cell that stays. The removed cells are its exceptions. Two builds of
+release 1.0 differ in the hold buffers on the old cones' nets, so the list of
+exceptions is the one that the ECO wrote for the database it started from.
+Its goals bound the cells added and removed and the nets routed again, from
+the size of the cones.

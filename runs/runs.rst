@@ -53,6 +53,10 @@ not exist. The record of each run is in the file named in its first column.
    ``F1_functional_eco_first...`` (F1)  af4df4d  ECO route      -14.9    -0.073   +9.7      \-        0       \-
    F2 (in ``R9_release_1_1_run.rst``)   28ca70a  ECO route      stopped  \-       \-        \-        1       \-
    ``R9_release_1_1_run.rst`` (R9)      28ca70a  sign-off       +3.3     0.0      +8.2      0         0       20,606
+   ``F3_eco_route_supply...`` (F3)      f328eed  ECO route      stopped  \-       \-        \-        8       \-
+   ``F3_eco_route_supply...`` (F4)      74b706f  ECO route      stopped  \-       \-        \-        17      \-
+   ``R10_R11_release_runs.rst`` (R10)   f328eed  sign-off       +3.3     0.0      +8.2      0         0       20,606
+   ``R10_R11_release_runs.rst`` (R11)   af40591  ECO sign-off   +4.2     0.0      +9.65     0         0       \-
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -138,3 +142,20 @@ Notes on the table:
   their DRC count is the router's. F2 was stopped in its 53rd pass with one
   marker. The R9 row is its release 1.0 build and sign-off, and its
   record gives the ECO's figures.
+- F3 and F4 are ECO runs on run R9's database. F3 stopped itself with 8
+  markers after three mending rounds; F4 was stopped in its first mending
+  round with 17. Their DRC count is the router's.
+- The commits of rows F3, F4, R10 and R11 (f328eed, 74b706f, af40591) and
+  those named in their notes (41a24c7, 2b6aced) were never published; the
+  work they held is in commits dd0b445 and 34a53ff (see the F3 and R10/R11
+  records).
+- R10 is ``make signoff`` from a clean checkout of f328eed. Its release 1.0
+  database is identical to R9's, byte for byte, and its row is release
+  1.0's. Its ECO repeated F3 and was stopped.
+- R11 is ``make signoff`` from a clean checkout of 74b706f, moved to
+  af40591 (``eco/apply.tcl`` only) before its ECO steps. Its release 1.0
+  database is identical to R8's. Its row is the release 1.1 ECO database:
+  the ECO's route ended clean at pass 7, and the timing and hold are
+  sign-off's (R11a, the ``--record`` run on it). The sign-off of R11's own
+  checkout was open on the record only; R11b is the sign-off of commit
+  2b6aced on the same database.
