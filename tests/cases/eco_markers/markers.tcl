@@ -2,29 +2,14 @@
 # markers.tcl  The ECO's reader of detailed-route reports on three cases
 # ----------------------------------------------------------------------
 
-# The reader comes from eco/apply.tcl itself, which runs a stage as soon
-# as it is sourced, so only its read_markers procedure is taken.
-set stream [open eco/apply.tcl r]
-set source [read $stream]
-close $stream
-set command ""
-set found 0
-foreach line [split $source \n] {
-  append command $line \n
-  if {[info complete $command]} {
-    if {[string match "proc read_markers *" $command]} {
-      eval $command
-      set found 1
-    }
-    set command ""
-  }
-}
-if {!$found} {
-  puts "FAIL  no read_markers in eco/apply.tcl"
+set case_dir [file dirname [info script]]
+source $case_dir/take_procs.tcl
+
+if {[llength [take_procs read_markers]]} {
+  puts "FAIL  no read_markers in the ECO script"
   exit 1
 }
 
-set case_dir [file dirname [info script]]
 set failed 0
 
 # Two markers, with their nets and cells

@@ -3,13 +3,36 @@
 # ----------------------------------------------------------------------
 
 # The ECO script reads $FLOW_DIR/6_final.odb. This one holds the small
-# netlist of the pin-net check, placed and legal, without wires.
+# netlist of the pin-net check, placed and legal on a supply grid, without
+# signal wires.
 source flow/settings.tcl
 
 source tests/cases/eco_check/read_block.tcl
 
 initialize_floorplan -site $site -die_area {0 0 10 10} -core_area {1.08 1.08 8.64 8.64}
 source $track_script
+
+# ----------------------------------------------------------------------
+# Supply grid
+# ----------------------------------------------------------------------
+
+# Rails and one M7 strap of each supply, as the legalisation of new cells
+# looks for them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains Core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+pdngen
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -19,4 +42,18 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement
+global_connect
 write_db $::env(FLOW_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------
+# Lists of the edit step
+# ----------------------------------------------------------------------
+
+# The final step reads the cells and masters at the start and the fillers
+# set aside. This database has no fillers.
+set stream [open $::env(FLOW_DIR)/eco_start_cells.txt w]
+foreach inst [$block getInsts] {
+  puts $stream [list [$inst getName] [[$inst getMaster] getName]]
+}
+close $stream
+close [open $::env(FLOW_DIR)/eco_fillers.txt w]
