@@ -403,6 +403,7 @@ below.
 
 The views of run R11's two databases, compared by ``make eco-views-compare``
 (byte for byte, and line by line for text views), differ as listed below.
+Run R12 gave the same result.
 
 .. table:: Release 1.1 views against release 1.0's (run R11)
 

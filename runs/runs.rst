@@ -57,6 +57,8 @@ not exist. The record of each run is in the file named in its first column.
    ``F3_eco_route_supply...`` (F4)      74b706f  ECO route      stopped  \-       \-        \-        17      \-
    ``R10_R11_release_runs.rst`` (R10)   f328eed  sign-off       +3.3     0.0      +8.2      0         0       20,606
    ``R10_R11_release_runs.rst`` (R11)   af40591  ECO sign-off   +4.2     0.0      +9.65     0         0       \-
+   ``P11_ci_dry_run.rst`` (P11)         34a53ff  global place.  \-       \-       \-        \-        \-      \-
+   ``R12_release_1_1_run.rst`` (R12)    34a53ff  ECO sign-off   +4.2     0.0      +9.65     0         0       \-
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -159,3 +161,8 @@ Notes on the table:
   sign-off's (R11a, the ``--record`` run on it). The sign-off of R11's own
   checkout was open on the record only; R11b is the sign-off of commit
   2b6aced on the same database.
+- R12 is ``make signoff`` from a clean checkout of 34a53ff, the release 1.1
+  commit. Its release 1.0 build repeats R8's figures, and its row is the
+  release 1.1 ECO database, with sign-off's timing. Both sign-offs passed.
+- P11 is ``.ci/run`` from a fresh clone of 34a53ff with an empty ``HOME``,
+  beside R12 (826 s).

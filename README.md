@@ -28,8 +28,8 @@ release 1.0 stays buildable as it was signed off.
 
 | Release | Commit | Content | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 (clean checkout of 28ca70a, at 30030af for its checks) |
-| 1.1 | not released | release 1.0 with the error record taking the oldest of several same-cycle address errors | open: no ECO database has been through the whole sign-off (below) | F1, R9 |
+| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff) |
+| 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11 |
 
 Release 1.1 changes one rule at the registers. When more than one unit ends
 with an address error in one cycle, `ERR_EA_LO`, `ERR_EA_HI` and `ERR_INFO`
@@ -64,7 +64,12 @@ Its database is not identical to R8's: the clock-tree repair and the later
 hold buffers differ from build to build, and R9's block has 231 more
 components. Its margins were smaller: setup +3.3 ps at SS, hold +8.2 ps at
 FF, clock-pin slew 59.8 ps at TT against 60 allowed, and port-register skew
-48.3 ps against 58.8.
+48.3 ps against 58.8. Runs R10 and R11 rebuilt it again from clean
+checkouts and signed it off with SIGNOFF PASS and 8 of 8 steps each.
+R10's final database is R9's and R11's is R8's, byte for byte. Their
+commits were never published (`runs/R10_R11_release_runs.rst`). Run R12,
+from a clean checkout of 34a53ff, signed it off once more, and its route
+and figures repeat R8's pass for pass.
 
 Every figure below names the run that made it. The runs are recorded in
 `runs/`, and `runs/runs.rst` holds the table of runs. Unless a row says
@@ -108,30 +113,62 @@ sign-off configuration adds for it, so most of it is macro power.
 
 ## Release 1.1
 
-Release 1.1 is not signed off. Its sources, bench and ECO flow are in
-place, and the parts that need no layout pass:
+Release 1.1 is commit 34a53ff. Run R12, `make signoff THREADS=12` from a
+clean clone of it with an empty build folder, built release 1.0, ran the
+ECO on its final database and signed off both, with every project step
+passing (`runs/R12_release_1_1_run.rst`):
 
-| Item | Result | Run, commit |
-|---|---|---|
-| Bench on the patched copy, 12 runs | 16 of 16 items; the `errors` run fails on release 1.0's RTL | `make eco-bench`, 28ca70a |
-| Coverage, lines and branches | passes | `make eco-bench`, 28ca70a |
-| Mutants caught (full draw, control draw) | 29 of 30, 20 of 20 | `make eco-bench`, 28ca70a |
-| Reference model, both rules | 44 of 44 tests | `make test-model`, bbfa4ca |
-| Frozen items on the ECO's placed database | ports, pins, pin order, outline, clock tree kept; placement kept but for the 621 removed cells | `signoff run --only frozen` on F1's edit stage (R8's database) |
-| Whole sign-off of F1's final database (before the leaf buffers) | 26 checks passed, equivalence, DRC and LVS among them; failed: setup -14.9 ps at SS, the except list (R9's, not R8's), rebuilt, nets rerouted | `signoff run signoff/haast_lsu_eco.toml`, F1 |
+    SIGNOFF PASS haast_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS haast_lsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The ECO's detailed route is its weak stage. Each new cell stands among
-routed wires, so the router moves neighbours, and its last markers take
-many passes. On R8's database it needed 40 passes (41 min) in run F1, and
-kept one M3 spacing marker from pass 32 to 53 in run F2, which was stopped.
-In run R9 the ECO on R9's own release 1.0 database came down to one
-marker by pass 49 and was held in its 53rd pass when this was written, with
-its later stages, views and sign-off still to run. F1's database, made before the
-leaf buffers, went through the whole `signoff run signoff/haast_lsu_eco.toml`
-and failed on setup, which the leaf buffers address. No database of the
-current script has been through it yet, and `runs/signoff.csv` holds no
-figures of release 1.1, so its record check cannot pass until such a run is
-recorded.
+The ECO in R12 repeated run R11's line for line, and its picture is the
+same file. R11 was the first run whose ECO routed clean. It ran from a
+commit that was never published, and its sign-off was open only on the
+record, which its figures (run R11a) now fill in `runs/signoff.csv`
+(`runs/R10_R11_release_runs.rst`).
+
+Every figure below is from R12. The sign-off figures are those of its
+`signoff run`, the ECO's own are its run log's.
+
+| Item | Target | Release 1.1 | Release 1.0 (R12's build, as R8's) | Run |
+|---|---|---|---|---|
+| Setup WNS at SS, 850 MHz | 0 | +4.2 ps | +6.4 ps | signoff slack, R12 |
+| Hold WNS at FF, at SS | 0 | +9.65 ps, +27.9 ps | +10.1 ps, +26.7 ps | signoff slack, R12 |
+| Clock-pin slew at TT | at most 60 ps | 47.5 ps | 47.2 ps | signoff clocks, R12 |
+| Port-register skew at SS | 58.8 ps | 48.2 ps | 48.5 ps | signoff clocks, R12 |
+| IR drop, power on the workload at SS | 3 %; none | 2.45 %; 132.7 mW | 2.44 %; 132.6 mW | signoff ir, power, R12 |
+| Equivalence with the patched netlist | pass | pass | \- | signoff equiv, R12 |
+| Frozen: ports, pins, pin order, outline, clock tree, placement | kept | kept; 621 removed cells excepted | \- | signoff frozen, R12 |
+| Cells added, removed, resized, moved | at most 1,500, 650, 0, 0 | 1,374, 621, 0, 0 | \- | signoff goals, R12 |
+| Nets rerouted | at most 4,000 | 3,265 (2,158 routed by the ECO) | \- | signoff goals; ECO log, R12 |
+| Router markers, DRC, LVS | clean | 0 (pass 7), 0, clean | 0, 0, clean | signoff routing, drc, lvs, R12 |
+| Bench, gate simulation | all pass | 16 of 16, 24 of 24 | 16 of 16, 24 of 24 | signoff bench, gatesim, R12 |
+| Coverage; mutants (full, control draw) | 90 %; 85 %, 70 % | 100 %, 99.65 %; 29 of 30, 20 of 20 | the same | signoff coverage, mutants, R12 |
+| Scan shift through every chain | pass | 9 of 9 chains, 5,127 flip-flops | same | `make eco-scan-sim`, R12 |
+| Four-state reset, patched RTL | pass | no output unknown | same | `make eco-reset-sim`, R12 |
+| Instances outside the approved list; SLVT share | 0; at most 35 % | 0; 4.3 % | 0; 4.3 % | `make eco-compliance`, R12 |
+| Floorplan, pin sides, macros, chains, layers | pass | 13 of 13 | 13 of 13 | `make eco-check-floorplan`, R12 |
+| Hand-off views read back; damaged views refused | pass | pass | pass | `make eco-views`, `eco-test-views`, R12 |
+| Bench on the patched copy, 12 runs | pass | 16 of 16; the `errors` run fails on release 1.0's RTL | \- | `make eco-bench`, CI run P11 (34a53ff) |
+
+The ECO took 1,774 s on eight threads beside release 1.0's checks (R12). Its
+detailed route cleared its last marker at pass 7, after runs F1 to F4 had
+needed 40 passes or more, or stopped. Two changes made the difference
+(`runs/F3_eco_route_supply_stacks.rst`): the new cells are legalised clear
+of the M7 supply stripes, under which the grid's via stacks left pins
+without access (F3), and they keep two free sites on each side, since the
+cones' cells heap up on the error record's registers (F4). The picture
+shows R12's ECO database (the same file as R11's) with the 1,374 added
+cells in magenta, each with a
+1 um ring; they lie west of the first tag macros, around the unit column
+and the error record.
+
+![ECO database of release 1.1, runs R11 and R12](doc/images/eco_r11.png)
+
+The views that change for a parent are listed in the integration notes
+(section 8.3): the LEF and the shift-mode SDC are identical to release
+1.0's; the Liberty files, the functional SDC (its reference register
+only), the netlist, the SPEF and the GDS differ.
 
 ## Closed and open
 
@@ -154,30 +191,61 @@ Closed:
   tag macro halves stand apart.
 - Hand-off views (`make views`): GDS, abstract LEF, Liberty at SS and FF,
   netlist, SPEF at SS and FF and an SDC for each mode, each read back.
+- Release 1.1 (section above): one `make signoff` from a clean checkout
+  of 34a53ff (run R12) gave SIGNOFF PASS for release 1.0 and for the ECO,
+  with the scan shift simulation, the reset simulation of the patched RTL,
+  the compliance report, the floorplan check and the views' read-back
+  passing on both, and the views that a parent takes again listed in the
+  integration notes (section 8.3).
+- The ECO script's main stops are seen to fire on a bad input: six on bad
+  cone files, the report reader on an unknown line and a missing report,
+  the marker stop on a stand-in router that leaves a marker, the
+  unrouted-net stop on a database without wires and the locked-cell stop
+  on a placer that moves a locked cell (`make test-eco-markers`,
+  `make test-eco-stops`).
 
 Open:
-- Release 1.1 is not signed off (section above). Its ECO database has not
-  been through the whole sign-off, its figures are not recorded, and the
-  ECO's detailed route takes 40 or more passes to clear its last markers.
-- The except list of the frozen check (`eco/frozen_except.toml`) names the
-  cells that the ECO removed from run R9's release 1.0 database. Builds of
-  release 1.0 differ in their hold buffers (R8's and R9's), so the ECO on
-  another build removes other buffers, and the rebuilt check fails until
-  `make eco-except-list` writes the list again.
+- The ECO's route converged at pass 7 on the build of R8, R11 and R12
+  only. On R9's build (F3, F4) the earlier scripts stopped with markers,
+  and the current script has not been run on R9's build. A clean build
+  can give either database.
+- The commits of runs F3, F4, R10 and R11, and the CI dry run at b27e6ed,
+  were never published. Their work is in commits dd0b445 and 34a53ff, and
+  their records say so.
+- The except list of the frozen check is the list that the ECO wrote for
+  the release 1.0 database it started from (`make eco-signoff-run` passes
+  it as `-D except=...`), because builds of release 1.0 differ in their
+  hold buffers (R8 against R9 and R10). A plain `signoff run` of the ECO's
+  configuration reads the committed list (`eco/frozen_except.toml`, R11's,
+  which R8's identical database shares) and fails the frozen check on any
+  other build. The list is not held against the committed one.
 - The ECO's repair stage holds every cell and net of release 1.0 fixed, so
   it can mend only the new logic. Its branch that routes repaired nets
-  again has never run, and the script's own stops (a locked cell moved, a
-  name taken, a net left without wires) have not been seen to fail on a
-  bad input.
-- `duplicates` finds code that the release 1.1 change repeats:
-  `eco/picture.py` against `flow/picture.py`, the net and slack procedures
-  of `eco/apply.tcl` against `flow/eco.tcl`, and a repeated block inside
-  `eco/apply.tcl`. They were left as they are while run R9 used them.
-- A build of release 1.0 is not repeatable bit for bit: R8 and R9 part in
-  the clock-tree stage. R9 met the clock-pin slew limit with 0.2 ps to
-  spare and setup with 3.3 ps, so another build can miss either.
-- CI is about half a minute over the 15 minutes asked for: 15 min 31 s
-  from a fresh clone (run P10), after three attempts. The function group
+  again has never run. Its stops for a missing supply net or M7 stripe, a
+  port or master missing from the database, a leaf buffer's name already
+  taken and a register without a timing pin are not run on a bad input.
+  The locked-cell stop compares locations only, and
+  OpenDB itself refuses to move a locked cell (ODB-0359), so its test lifts
+  the lock before the move. The unrouted-net stop counts nets with no wire
+  at all, so a net with an open wire passes it.
+- `duplicates` still finds `eco/picture.py` against `flow/picture.py`,
+  and the net procedures of `eco/apply.tcl` against `flow/eco.tcl`. Both
+  `flow/` files are inputs of the release 1.0 build (the placement stage
+  and the ECO stage), which a shared module would change, so the ECO keeps
+  its own copies. The repeated blocks inside `eco/apply.tcl` are now
+  shared procedures.
+- A build of release 1.0 is not repeatable bit for bit: four builds from
+  the same commands gave two final databases, R8's (= R11's) and R9's (= R10's),
+  each pair identical byte for byte. A fifth, R12's on a replacement
+  machine, repeats R8's route and figures. R9 met the
+  clock-pin slew limit with 0.2 ps to spare and setup with 3.3 ps, so
+  another build can miss either.
+- CI time depends on the machine's load: `.ci/run` from a fresh clone of
+  34a53ff with an empty `HOME` passed 18 of 18 steps in 826 s beside run
+  R12's release build (run P11, global placement 765 s), a run from an
+  unpublished commit took 651 s on an idle machine, and the landing of
+  f8b68d4 passed in 913 s. Before the release 1.1 steps joined it, it took
+  15 min 31 s (run P10), after three attempts. The function group
   now runs beside the flow (P8, 21 min 35 s), the flow stops at global
   placement with the checks on a legal copy of it (P9, 15 min 24 s), and
   the early sign-off has six threads (P10). Global placement alone takes
@@ -240,7 +308,10 @@ approved-cell-list check and its bad input, the compliance report's bad
 input, the ECO pin check and its bad input, the reference-model tests, the
 four-state reset simulation and its bad input, the bench with coverage
 and mutants through `signoff run --only lock,design,bench,coverage,mutants`,
-and the same for release 1.1 on the patched copy (`make eco-bench`).
+and the same for release 1.1 on the patched copy (`make eco-bench`), with
+the ECO script's marker reader, its route stop on a stand-in router and
+its stops on bad cone files, on a database without wires and on a moved
+locked cell (`make test-eco-markers`, `make test-eco-stops`).
 Last, on a legal copy of the global placement, the compliance report, the
 floorplan and scan check and its bad inputs, the scan shift simulation and
 its bad input, and `signoff run --early` run side by side. The placement
@@ -251,7 +322,11 @@ P9), within the 20 minutes that CI aims at and about half a minute over the
 605 to 743 s for the same 471 iterations (runs P8 to P10). The release 1.1
 steps run in the function group beside placement, which took 185 s of the
 placement's 877 s in P10. `make eco-bench` alone took 6 minutes on two
-threads beside other runs. CI with it has not been timed here.
+threads beside other runs. The CI run at the landing of commit f8b68d4,
+with `eco-bench`, passed in 913 s. `.ci/run` from a fresh clone of
+34a53ff, with an empty `HOME` on Debian 13.6, passed in 826 s beside run
+R12's release build (run P11). The ECO script's tests took about 1.5
+minutes on two threads after the three stops were added to them.
 
 `make signoff` rebuilds release 1.0 to GDS, and then runs two groups side
 by side. The first makes release 1.0's hand-off views, reads them back and
@@ -262,7 +337,8 @@ compliance report and the floorplan check. The second runs the release 1.1
 ECO on release 1.0's final database and the same views, sign-off and checks
 on its result (`eco-*` targets). It runs outside CI. Release 1.0 alone took
 87 minutes on twelve threads of this machine (run R8), and R9's release 1.0
-part about two hours beside other runs. Other targets:
+part about two hours beside other runs. Both releases took about 2 h 15 min
+in run R12 on twelve threads. Other targets:
 
 | Target | Result |
 |---|---|
@@ -285,7 +361,9 @@ part about two hours beside other runs. Other targets:
 | `make eco`, `eco-gds` | the release 1.1 ECO on `build/flow/6_final.odb`, in `build/eco/flow/` |
 | `make eco-bench` | bench, coverage and mutants of release 1.1 through `signoff` |
 | `make eco-views`, `eco-signoff-run`, `eco-scan-sim`, `eco-reset-sim`, `eco-compliance`, `eco-check-floorplan` | release 1.1's views and checks |
-| `make eco-except-list` | writes `eco/frozen_except.toml` from the last ECO run |
+| `make eco-views-compare` | which of the ECO's views differ from release 1.0's, in `build/eco/views/compare.txt` |
+| `make test-eco-markers`, `test-eco-stops` | the ECO's reader of router markers on a good and two bad reports; its edit stage on six bad cone files, each of which must stop it |
+| `make eco-except-list` | writes `eco/frozen_except.toml` (the default except list of the ECO's sign-off) from the last ECO run |
 
 The ECO stage (`flow/eco.tcl`) times the routed database on extracted
 parasitics at SS and FF, edits it where setup or hold still miss, and then
