@@ -31,6 +31,17 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
 pdngen
 
 # ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# Ports b and c sit in the corner across the die from the cells, more
+# than 10 um from the register, so that a cone gate reading them with
+# the register's output is placed far enough away to need a leaf buffer.
+# The other ports stay unplaced.
+place_pin -pin_name b -layer M4 -location {9.9 9.5} -pin_size {0.2 0.072}
+place_pin -pin_name c -layer M5 -location {9.5 9.9} -pin_size {0.072 0.2}
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# legalize.tcl  The ECO's legalisation of new cells around locked ones
+# legalize.tcl  The ECO's legalisation of new cells and stripe blockages
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -114,5 +114,30 @@ if {![catch {legalize_new $masters 2} message]} {
   set message none
 }
 check "locked cell moved, stop" $message "ECO: 1 locked cells moved in legalisation"
+
+# ----------------------------------------------------------------------
+# Supply stripes missing
+# ----------------------------------------------------------------------
+
+# The M7 straps of both supplies go first, and then the VDD net itself.
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+if {![catch {stripe_blockages} message]} {
+  set message none
+}
+check "no M7 straps, stop" $message "ECO: no M7 supply stripes found"
+
+odb::dbNet_destroy [$block findNet VDD]
+if {![catch {stripe_blockages} message]} {
+  set message none
+}
+check "no VDD net, stop" $message "ECO: no supply net VDD"
 
 exit [expr {$failed > 0}]

@@ -7,8 +7,9 @@
 # The edit stage of eco/apply.tcl runs on a small placed database once for
 # each bad cone file here, and each run must stop with its own message.
 # The final stage must stop on the same database because its nets have no
-# wires, and the legalisation of new cells must stop when a locked cell
-# moves. ECO_SCRIPT points the cases at another copy of the script.
+# wires, the legalisation of new cells must stop when a locked cell moves,
+# and its stripe blockages on a copy without the M7 straps or without VDD.
+# ECO_SCRIPT points the cases at another copy of the script.
 
 set -euo pipefail
 
@@ -44,6 +45,9 @@ expect_stop() {
 # Bad cone files
 # ----------------------------------------------------------------------
 
+# The gate of leaf_buffer_taken reads ports b and c across the die and the
+# register's output, so the register needs a leaf buffer, and the cone file
+# has already used the buffer's name.
 while IFS='|' read -r name message; do
   [ -z "${name}" ] && continue
   expect_stop "${name}" "${message}" env ECO_STEP=edit ECO_FLOW=${out}/eco ECO_CONES=${case_dir}/${name}.txt \
@@ -55,6 +59,9 @@ cell_taken|cell u_nand exists already
 not_approved|A2O1A1Ixp33_ASAP7_75t_L is not approved
 leaf_missing|leaf register u_missing is not in the database
 register_missing|register u_missing is not in the database
+port_missing|port d is not in the database
+master_missing|no master NAND2x1_ASAP7_75t
+leaf_buffer_taken|eco_leaf_1 exists already
 CASES
 
 # ----------------------------------------------------------------------
@@ -82,7 +89,7 @@ openroad -no_splash -exit ${case_dir}/legalize.tcl > "${log}" 2>&1 || status=$?
 grep -E "^(PASS|FAIL)  " "${log}" || true
 if grep -q "^FAIL  " "${log}"; then
   failed=1
-elif [ ${status} -ne 0 ] || ! grep -q "^PASS  locked cell moved, stop" "${log}"; then
+elif [ ${status} -ne 0 ] || ! grep -q "^PASS  no VDD net, stop" "${log}"; then
   echo "FAIL  legalize: openroad ended with status ${status} before the last case"
   tail -3 "${log}"
   failed=1

@@ -197,8 +197,10 @@ Closed:
   the compliance report, the floorplan check and the views' read-back
   passing on both, and the views that a parent takes again listed in the
   integration notes (section 8.3).
-- The ECO script's main stops are seen to fire on a bad input: six on bad
-  cone files, the report reader on an unknown line and a missing report,
+- The ECO script's stops are seen to fire on a bad input: nine on bad
+  cone files (a port or master missing and a leaf buffer's name taken
+  among them), the supply-stripe stops on a database without the VDD net
+  or its M7 straps, the report reader on an unknown line and a missing report,
   the marker stop on a stand-in router that leaves a marker, the
   unrouted-net stop on a database without wires and the locked-cell stop
   on a placer that moves a locked cell (`make test-eco-markers`,
@@ -221,10 +223,10 @@ Open:
   other build. The list is not held against the committed one.
 - The ECO's repair stage holds every cell and net of release 1.0 fixed, so
   it can mend only the new logic. Its branch that routes repaired nets
-  again has never run. Its stops for a missing supply net or M7 stripe, a
-  port or master missing from the database, a leaf buffer's name already
-  taken and a register without a timing pin are not run on a bad input.
-  The locked-cell stop compares locations only, and
+  again has never run. Its stop for a register pin without a timing pin
+  is not run on a bad input, because only a routed stand-in database could
+  reach it, and its stop for an unknown step cannot be reached. The
+  locked-cell stop compares locations only, and
   OpenDB itself refuses to move a locked cell (ODB-0359), so its test lifts
   the lock before the move. The unrouted-net stop counts nets with no wire
   at all, so a net with an open wire passes it.
