@@ -56,15 +56,6 @@ proc mend_markers {markers list_file} {
 
 set failed 0
 
-proc check {label value expected} {
-  if {$value eq $expected} {
-    puts "PASS  $label: $value"
-  } else {
-    puts "FAIL  $label: $value, expected $expected"
-    incr ::failed
-  }
-}
-
 # NAME COUNTS MESSAGE PASSES GLOBAL_ROUTES MENDED
 foreach {name counts expected_message expected_passes expected_routes expected_mended} {
   always {1}

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# take_procs.tcl  Named procedures of the ECO script, without its stages
+# take_procs.tcl  ECO script procedures and a result check for tests
 # ----------------------------------------------------------------------
 
 # eco/apply.tcl runs a stage as soon as it is sourced, so its top-level
@@ -29,4 +29,14 @@ proc take_procs {names} {
     set command ""
   }
   return $missing
+}
+
+# One PASS or FAIL line; a FAIL counts in ::failed
+proc check {label value expected} {
+  if {$value eq $expected} {
+    puts "PASS  $label: $value"
+  } else {
+    puts "FAIL  $label: $value, expected $expected"
+    incr ::failed
+  }
 }

@@ -18,15 +18,6 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set failed 0
 
-proc check {label value expected} {
-  if {$value eq $expected} {
-    puts "PASS  $label: $value"
-  } else {
-    puts "FAIL  $label: $value, expected $expected"
-    incr ::failed
-  }
-}
-
 proc cell_state {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
