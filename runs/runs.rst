@@ -58,6 +58,7 @@ not exist. The record of each run is in the file named in its first column.
    ``R10_R11_release_runs.rst`` (R10)   f328eed  sign-off       +3.3     0.0      +8.2      0         0       20,606
    ``R10_R11_release_runs.rst`` (R11)   af40591  ECO sign-off   +4.2     0.0      +9.65     0         0       \-
    ``P11_ci_dry_run.rst`` (P11)         34a53ff  global place.  \-       \-       \-        \-        \-      \-
+   ``P11_ci_dry_run.rst`` (P12)         19e68e7  global place.  \-       \-       \-        \-        \-      \-
    ``R12_release_1_1_run.rst`` (R12)    34a53ff  ECO sign-off   +4.2     0.0      +9.65     0         0       \-
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
@@ -166,3 +167,5 @@ Notes on the table:
   release 1.1 ECO database, with sign-off's timing. Both sign-offs passed.
 - P11 is ``.ci/run`` from a fresh clone of 34a53ff with an empty ``HOME``,
   beside R12 (826 s).
+- P12 is the same for 19e68e7 on an otherwise idle machine (1,202 s, with
+  every step 20 to 50 % slower than in P11 for the same work).

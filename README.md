@@ -242,11 +242,14 @@ Open:
   machine, repeats R8's route and figures. R9 met the
   clock-pin slew limit with 0.2 ps to spare and setup with 3.3 ps, so
   another build can miss either.
-- CI time depends on the machine's load: `.ci/run` from a fresh clone of
+- CI time varies with the machine: `.ci/run` from a fresh clone of
   34a53ff with an empty `HOME` passed 18 of 18 steps in 826 s beside run
-  R12's release build (run P11, global placement 765 s), a run from an
-  unpublished commit took 651 s on an idle machine, and the landing of
-  f8b68d4 passed in 913 s. Before the release 1.1 steps joined it, it took
+  R12's release build (run P11, global placement 765 s), and from 19e68e7
+  on an otherwise idle machine in 20 min 8 s (run P12, global placement
+  1,127 s), 8 s over the 20-minute aim. P12's placement wrote P11's
+  database byte for byte, and every step ran 20 to 50 % slower, for a
+  cause not found. A run from an unpublished commit took 651 s, and the
+  landing of f8b68d4 passed in 913 s. Before the release 1.1 steps joined it, it took
   15 min 31 s (run P10), after three attempts. The function group
   now runs beside the flow (P8, 21 min 35 s), the flow stops at global
   placement with the checks on a legal copy of it (P9, 15 min 24 s), and
@@ -327,8 +330,9 @@ placement's 877 s in P10. `make eco-bench` alone took 6 minutes on two
 threads beside other runs. The CI run at the landing of commit f8b68d4,
 with `eco-bench`, passed in 913 s. `.ci/run` from a fresh clone of
 34a53ff, with an empty `HOME` on Debian 13.6, passed in 826 s beside run
-R12's release build (run P11). The ECO script's tests took about 1.5
-minutes on two threads after the three stops were added to them.
+R12's release build (run P11), and from a fresh clone of 19e68e7 in
+1,208 s (run P12), on a machine that ran every step slower. The ECO
+script's tests take about two minutes on two threads.
 
 `make signoff` rebuilds release 1.0 to GDS, and then runs two groups side
 by side. The first makes release 1.0's hand-off views, reads them back and
