@@ -264,6 +264,15 @@ if {$::env(ECO_STEP) eq "swaps"} {
       break
     }
   }
+
+  # A speed grade may add steps of its own here (GRADE_ECO_SCRIPTS). They
+  # run with this step's tables and procedures, and may change only the
+  # masters of cells, which the swap file below records.
+  if {[info exists ::env(GRADE_ECO_SCRIPTS)]} {
+    foreach script $::env(GRADE_ECO_SCRIPTS) {
+      source $script
+    }
+  }
   lassign [slack_summary "swaps chosen, scan_en free"] free_setup free_hold
 
   set swaps {}

@@ -14,14 +14,16 @@ ECO_REPAIR ?= 1
 GRADE_SETTINGS    ?=
 GRADE_STAMP       := $(GRADE_SETTINGS) -- CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
-# Scripts that the grade's settings source in one stage alone
+# Scripts that the grade's settings source in one stage alone, and
+# those that the ECO stage's swap step sources
 GRADE_CTS_SCRIPTS ?=
+GRADE_ECO_SCRIPTS ?=
 
 OPENROAD  := openroad -no_splash -exit
 ODB_PY    := openroad -python -no_splash -exit
 FLOW_ENV  := THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) \
              FUNC_SDC=$(FUNC_SDC) DONT_USE=$(DONT_USE) CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
-             GRADE_SETTINGS=$(GRADE_SETTINGS)
+             GRADE_SETTINGS=$(GRADE_SETTINGS) GRADE_ECO_SCRIPTS="$(GRADE_ECO_SCRIPTS)"
 
 .PHONY: floorplan pdn place place-global cts global-route detail-route route gds check-floorplan test-floorplan-check FORCE
 
@@ -67,7 +69,7 @@ $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
 	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl flow/eco.tcl flow/picture.py \
-	  $(GRADE_SETTINGS) -- ECO_REPAIR=$(ECO_REPAIR) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
+	  $(GRADE_ECO_SCRIPTS) $(GRADE_SETTINGS) -- ECO_REPAIR=$(ECO_REPAIR) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $(FLOW_DIR)/6_final.def flow/settings.tcl $(GRADE_STAMP)
