@@ -1447,6 +1447,9 @@ Clock routing                  a routing rule with a free track on each side on 
 Repair after global route      one unplaced, unconnected instance of each master that the
                                design does not use, held through each repair and removed
                                in name order before legalisation
+Timing ECO                     Vt swaps as in release 1.0, then planned skew: the clock
+                               leaf of each register still missing setup one flavour
+                               slower (``grade/eco_skew.tcl``)
 =============================  ==============================================================
 
 The tree builder roots the tree of the clock gates and the tree of the
@@ -1461,6 +1464,17 @@ tree's root as well gave that path 11.7 ps of credit on the tree-stage
 estimate (run H10), but after routing the register tree arrived 48.7 ps
 earlier at the capture and the gated launch only 25 ps earlier, and the
 path missed by 43.6 ps (runs H11 and H12). The grade keeps the two roots.
+
+What is left of that path class is mended on the routed database. The
+capture registers of those paths sit on ungated leaves that arrive early,
+and their data paths are SLVT throughout, so the ECO stage takes the
+capture register's leaf buffer one flavour slower (SLVT to LVT, LVT to
+RVT), which moves the capture edge of every flip-flop on that leaf by a
+few picoseconds and changes no wire. The swap stays only if the block's
+worst setup slack improves and its worst hold slack stays at or above the
+lower of its value before and 10 ps. On run H7's routed database the leaf
+of unit 4's ``address_fault_reg`` went from LVT to RVT, 8.3 ps later, and
+the grade met setup at sign-off by 2.5 ps with hold at +10.4 ps (run H13).
 
 The balance adds no cell. It first moves each buffer of the tree whose
 loads lie more than 40 um from it towards their centre, to the point that

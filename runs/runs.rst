@@ -81,6 +81,7 @@ not exist. The record of each run is in the file named in its first column.
    ``H9_repeat_and_shared...`` (H10)    cb35a6c  clock tree     0.0      0.0      +27.2     \-        \-      \-
    ``H9_repeat_and_shared...`` (H11)    cb35a6c  ECO            -43.6    -0.044   +10.3     0         \-      \-
    ``H9_repeat_and_shared...`` (H12)    cb35a6c  ECO            -43.6    -0.044   +10.3     0         \-      \-
+   ``H13_planned_skew.rst`` (H13)       3383a5b  sign-off       +2.5     0.0      +10.4     0         0       20,577
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -243,3 +244,7 @@ Notes on the table:
   ``make grade-gds`` of cb35a6c, whose final databases are the same file;
   their rows are the ECO stage's own timing. The grade's sign-off did not
   run on them.
+- H13 is the ECO stage of 3383a5b, with the planned skew of
+  ``grade/eco_skew.tcl``, run by hand on four threads on a copy of H7's
+  routed database, and the grade's sign-off of its result, which passed
+  every check but the record and the stale pending row of the setup miss.

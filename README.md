@@ -31,7 +31,7 @@ release 1.0 stays buildable as it was signed off.
 |---|---|---|---|---|
 | 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff) |
 | 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13; on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
-| 1.2 | not released | release 1.1's function implemented again for a 900 MHz core clock | not signed off: run H7, a clean build of 3011c3a, misses setup by 4.2 ps on one endpoint and meets every clock item; three attempts on that path missed (H2, H7, H11) | H1 to H12 (grade runs) |
+| 1.2 | not released | release 1.1's function implemented again for a 900 MHz core clock | not signed off: run H13, the ECO stage of 3383a5b on run H7's routed database, met setup by 2.5 ps and passed every check but the record; no clean build of 3383a5b has been signed off yet | H1 to H13 (grade runs) |
 
 Release 1.1 changes one rule at the registers. When more than one unit ends
 with an address error in one cycle, `ERR_EA_LO`, `ERR_EA_HI` and `ERR_INFO`
@@ -181,10 +181,13 @@ synthesis for a core clock period of 1.111 ns, with its own settings
 configuration (`signoff/haast_lsu_900.toml`, with the locked limits of
 `signoff/haast_lsu_900.limits.toml`). Port delays keep their absolute
 values, so the west output budget becomes 785 ps and the west input window
-606 ps. It is not signed off: the sign-off of run H7, a clean build of
-commit 3011c3a, misses setup by 4.2 ps on one endpoint, three attempts on
-that path class have missed, and the whole `make signoff` with the grade
-has not run to its end (run R16 stopped its grade group by hand).
+606 ps. It is not signed off. The sign-off of run H7, a clean build of
+commit 3011c3a, missed setup by 4.2 ps on one endpoint after three
+attempts on that path class; the fourth, planned skew in the ECO stage
+(commit 3383a5b), met setup by 2.5 ps on H7's routed database (run H13).
+No clean build of 3383a5b has been signed off, no figures of the grade
+are recorded, and the whole `make signoff` with the grade has not run to
+its end on that commit.
 
 The plan comes from release 1.1's final database timed at 1.111 ns
 (specification, section 19.2, `make grade-plan`). It fails 639 setup
@@ -238,7 +241,22 @@ that paths between the trees get reconvergence credit. On the tree-stage
 estimate it gave the path 11.7 ps of credit and setup WNS 0, but after
 routing the register tree arrived 48.7 ps earlier at the capture and the
 gated launch only 25 ps earlier, and two clean builds missed by 43.6 ps.
-Commit 9d6b0f8 takes it out, so the grade's best remains H7's -4.2 ps.
+Commit 9d6b0f8 takes it out.
+
+The fourth attempt (run H13, `runs/H13_planned_skew.rst`) mends the path on
+the routed database. Its capture register sits on an ungated leaf, and the
+leaf's eight flip-flops have the slack to be clocked a little later, so the
+ECO stage's swap step (`grade/eco_skew.tcl`, commit 3383a5b) takes the
+clock leaf of each register that still misses setup one flavour slower,
+which changes no wire, and keeps the swap only if the block's worst setup
+improves and hold stays at or above 10 ps. On H7's routed database the leaf
+went from LVT to RVT, 8.3 ps later, and the grade's sign-off passed setup
+(+2.5 ps at SS, the clock-gate check of `u_align.u_wp1_gate`), hold
+(+10.4 ps at FF), the clock items (38.0 ps of port-register skew, 51.0 ps
+of clock-pin slew) and every other check but the record, and failed only
+the setup row of `signoff/pending`, which had nothing left under it and is
+removed. The margin is thin, and H13 is the stage by hand on H7's wires,
+not a clean build.
 
 The two clean builds of H7 and H8 differed in their database files from
 global route on. The cause is the free list of the block's table of
@@ -316,12 +334,12 @@ Closed:
 
 Open:
 - Release 1.2, the 900 MHz grade, is not signed off (section Release 1.2):
-  setup misses by 4.2 ps on one endpoint (run H7), after three attempts on
-  that path class (H2, H7, and the shared clock root of H11, -43.6 ps), and
-  no figures of the grade are recorded. The grade's present scripts
-  (9d6b0f8) have not been built clean to a final database: their global
-  route repeats (H9), and the same final database of two clean builds was
-  shown for cb35a6c (H11, H12). `make signoff` has not run with the grade
+  a clean build of 3011c3a missed setup by 4.2 ps on one endpoint (run
+  H7), after three attempts on that path class (H2, H7, and the shared
+  clock root of H11, -43.6 ps); the planned skew of 3383a5b met it by
+  2.5 ps on H7's routed database (H13), but no clean build of 3383a5b has
+  been signed off, and no figures of the grade are recorded. The same
+  final database of two clean builds was shown for cb35a6c (H11, H12). `make signoff` has not run with the grade
   to its end: run R16 (8a40792) signed off releases 1.0 and 1.1 again with
   R12's databases and records in 2 h 24 min, and its grade group was
   stopped by hand to give its threads to H11 and H12; the whole run with
