@@ -525,15 +525,14 @@ Release 1.2 is a 900 MHz grade of release 1.1 and is not yet released. It is
 implemented again from the RTL for a 1.111 ns core clock, and its views are
 made by ``make grade-views`` in ``build/grade900/views`` and read back in
 the same way as release 1.0's. The figures below come from the views of
-run H7, a clean build of the grade, which misses setup by 4.2 ps on one
-endpoint and is not signed off. They show what a parent takes, and will
-change with the released database.
+run H14, a clean build of commit 3383a5b whose sign-off passed. A release
+run of the grade has not yet built them from its release commit.
 
 11.1 What changes for a parent
 ------------------------------
 
-The outline, pins and layers do not change: H7's abstract LEF is identical,
-byte for byte, to release 1.0's, so the top's floorplan and routing stay
+The outline, pins and layers do not change: H14's abstract LEF is identical,
+byte for byte, to release 1.0's (run R17's), so the top's floorplan and routing stay
 as they are. Every other view is new.
 
 =====================  ==============================================================
@@ -554,11 +553,13 @@ Views                  GDS, Liberty at SS and FF, netlist, SPEF at SS and FF and
 The grade's clock tree is balanced after it is built, so that its gated
 branches and SRAMs sit near the mean arrival and the data banks 45 ps after
 it (specification, section 19.3). The spread of the registers' clock
-latency, as the read-back of H7's views reports it, is given below with
-release 1.0's (run R13) beside it.
+latency, as the read-back of H14's views reports it, is given below with
+release 1.0's (run R13) beside it. H14's ranges are those of run H7's
+views as well: the ECO stage's clock-leaf swap moves eight flip-flops by
+8 ps inside them.
 
 =====  ======  ====================  ====================
-Clock  Corner  900 MHz grade (H7)    Release 1.0 (R13)
+Clock  Corner  900 MHz grade (H14)   Release 1.0 (R13)
 =====  ======  ====================  ====================
 clk    SS      296.1 to 436.5 ps     322 to 492 ps
 clk    FF      178.0 to 270.3 ps     187 to 304 ps
@@ -572,9 +573,9 @@ insertion delay from the grade's Liberty, not from release 1.0's.
 11.3 Port timing
 ----------------
 
-The port timing of H7's models, in the form of section 9.2, is listed
+The port timing of H14's models, in the form of section 9.2, is listed
 below (ps). The west clock-to-output at SS is 32.9 ps earlier than release
-1.0's and the north input setup 35.1 ps shorter. Both follow from the
+1.0's and the north input setup 35.0 ps shorter. Both follow from the
 grade's balanced tree and its repair at the shorter period, and were not
 traced further.
 
@@ -583,10 +584,10 @@ Side        Corner  Setup     Hold      Clock-to-output  Clock-to-output
                                         max              min
 ==========  ======  ========  ========  ===============  ===============
 West        SS      230.4     202.3     554.7            462.7
-West        FF      125.5     150.0     331.7            283.4
+West        FF      125.4     150.0     331.7            283.4
 East        SS      \-        \-        488.4            389.4
 East        FF      \-        \-        315.6            237.7
-North       SS      43.7      215.4     567.6            407.0
+North       SS      43.8      215.4     567.6            407.0
 North       FF      3.6       150.3     325.6            245.5
 South, APB  SS      229.5     -0.3      221.5            179.5
 South, APB  FF      118.6     10.6      120.9            101.7

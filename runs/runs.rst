@@ -82,6 +82,8 @@ not exist. The record of each run is in the file named in its first column.
    ``H9_repeat_and_shared...`` (H11)    cb35a6c  ECO            -43.6    -0.044   +10.3     0         \-      \-
    ``H9_repeat_and_shared...`` (H12)    cb35a6c  ECO            -43.6    -0.044   +10.3     0         \-      \-
    ``H13_planned_skew.rst`` (H13)       3383a5b  sign-off       +2.5     0.0      +10.4     0         0       20,577
+   ``H13_planned_skew.rst`` (H14)       3383a5b  sign-off       +2.0     0.0      +10.4     0         0       20,577
+   ``H13_planned_skew.rst`` (H15)       3383a5b  ECO            +3.1     0.0      +10.4     0         \-      20,577
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -248,3 +250,9 @@ Notes on the table:
   ``grade/eco_skew.tcl``, run by hand on four threads on a copy of H7's
   routed database, and the grade's sign-off of its result, which passed
   every check but the record and the stale pending row of the setup miss.
+- H14 is ``make grade-gds THREADS=8`` from a clean clone of 3383a5b and the
+  grade's sign-off and project checks on its final database, SIGNOFF PASS;
+  its row is the sign-off. H15 is the ECO stage and GDS of 3383a5b on a
+  copy of run R17's grade folder up to the routed database; its final
+  database is H14's, byte for byte, and its row is the ECO stage's own
+  timing.
