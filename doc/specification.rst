@@ -1475,6 +1475,8 @@ worst setup slack improves and its worst hold slack stays at or above the
 lower of its value before and 10 ps. On run H7's routed database the leaf
 of unit 4's ``address_fault_reg`` went from LVT to RVT, 8.3 ps later, and
 the grade met setup at sign-off by 2.5 ps with hold at +10.4 ps (run H13).
+A clean build with the step took the same swap and signed off with setup
+at +2.0 ps (run H14).
 
 The balance adds no cell. It first moves each buffer of the tree whose
 loads lie more than 40 um from it towards their centre, to the point that

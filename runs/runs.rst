@@ -84,6 +84,7 @@ not exist. The record of each run is in the file named in its first column.
    ``H13_planned_skew.rst`` (H13)       3383a5b  sign-off       +2.5     0.0      +10.4     0         0       20,577
    ``H13_planned_skew.rst`` (H14)       3383a5b  sign-off       +2.0     0.0      +10.4     0         0       20,577
    ``H13_planned_skew.rst`` (H15)       3383a5b  ECO            +3.1     0.0      +10.4     0         \-      20,577
+   ``R17_release_run.rst`` (R17)        c3eeb62  sign-off       +6.4     0.0      +10.1     0         0       20,611
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -256,3 +257,7 @@ Notes on the table:
   copy of run R17's grade folder up to the routed database; its final
   database is H14's, byte for byte, and its row is the ECO stage's own
   timing.
+- R17 is ``make signoff THREADS=12 RECORD=1`` from a clean clone of
+  c3eeb62 (4 h 45 min). Releases 1.0 and 1.1 signed off again with R12's
+  databases; its row is release 1.0's sign-off. Its grade, built before
+  the planned skew, missed setup by 4.1 ps (-0.004086 ns at sign-off).

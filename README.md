@@ -10,7 +10,9 @@ two load pipes, an eight-entry L0 store buffer and a bank crossbar. Loads
 return through an align stage to the write ports. Misses, fills and
 evictions leave on the north edge and APB reaches the configuration and
 error registers. Release 1.2, a 900 MHz speed grade of release 1.1's
-function, is being implemented and is not signed off (section Release 1.2).
+function, has SIGNOFF PASS on a clean build (run H14) and is not yet
+released: no whole `make signoff` of one commit has signed off all three
+levels (section Release 1.2).
 
 ![Routed block](doc/images/routed.png)
 
@@ -29,9 +31,9 @@ release 1.0 stays buildable as it was signed off.
 
 | Release | Commit | Content | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff) |
+| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792) and R17 (c3eeb62) |
 | 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13; on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
-| 1.2 | not released | release 1.1's function implemented again for a 900 MHz core clock | not signed off: run H13, the ECO stage of 3383a5b on run H7's routed database, met setup by 2.5 ps and passed every check but the record; no clean build of 3383a5b has been signed off yet | H1 to H13 (grade runs) |
+| 1.2 | not released | release 1.1's function implemented again for a 900 MHz core clock | SIGNOFF PASS, 28 checks passed, and 7 of 7 project checks, on run H14, a clean build of 3383a5b; not yet from one whole `make signoff` of its commit | H1 to H15 (grade runs), R17 |
 
 Release 1.1 changes one rule at the registers. When more than one unit ends
 with an address error in one cycle, `ERR_EA_LO`, `ERR_EA_HI` and `ERR_INFO`
@@ -181,13 +183,12 @@ synthesis for a core clock period of 1.111 ns, with its own settings
 configuration (`signoff/haast_lsu_900.toml`, with the locked limits of
 `signoff/haast_lsu_900.limits.toml`). Port delays keep their absolute
 values, so the west output budget becomes 785 ps and the west input window
-606 ps. It is not signed off. The sign-off of run H7, a clean build of
-commit 3011c3a, missed setup by 4.2 ps on one endpoint after three
-attempts on that path class; the fourth, planned skew in the ECO stage
-(commit 3383a5b), met setup by 2.5 ps on H7's routed database (run H13).
-No clean build of 3383a5b has been signed off, no figures of the grade
-are recorded, and the whole `make signoff` with the grade has not run to
-its end on that commit.
+606 ps. A clean build of commit 3383a5b (run H14) gave SIGNOFF PASS for
+`haast_lsu_900`, and the project's checks passed on it; its figures are
+recorded in `runs/signoff.csv`. Release 1.2 is not yet released, because
+no whole `make signoff` of one commit has built and signed off all three
+levels: run R17, of c3eeb62, was started before the grade's last step and
+built the grade with H7's setup miss (section Release 1.2, open items).
 
 The plan comes from release 1.1's final database timed at 1.111 ns
 (specification, section 19.2, `make grade-plan`). It fails 639 setup
@@ -204,36 +205,40 @@ nets under a slew and load cap. The trunk nets carry a spaced routing
 rule, and the grade leaves out `optimize_mirroring`, which does not repeat
 (run Q1).
 
-The grade's figures are those of run H7, listed below, from the grade's
-sign-off configuration and the project's checks on H7's final database.
+The grade's figures are those of run H14, a clean build of commit 3383a5b
+(`make grade-gds`, signed off at 3ba45fb, which changes only
+`signoff/pending`), listed below from the grade's sign-off configuration
+and the project's checks on H14's final database
+(`runs/H13_planned_skew.rst`, `runs/reports/H14_grade_signoff.txt`).
 
-| Item | Target | 900 MHz grade, run H7 | Run |
+| Item | Target | 900 MHz grade, run H14 (3383a5b) | Run |
 |---|---|---|---|
-| Setup WNS at SS, 900 MHz | 0 | -4.2 ps on 1 of 11,774 endpoints | signoff slack, H7 |
-| Hold WNS at FF and SS | 0 | +10.0 ps, +21.0 ps | signoff slack, H7 |
-| Clock-pin slew at TT | at most 60 ps | 51.0 ps | signoff clocks, H7 |
-| Port-register skew at SS | 55.6 ps | 38.0 ps | signoff clocks, H7 |
-| IR drop, power on the workload at SS | 3 %; none | 2.58 %; 140.1 mW | signoff ir, power, H7 |
-| DRC, LVS, equivalence with the grade's netlist | clean; clean; pass | 0; clean; pass | signoff drc, lvs, equiv, H7 |
-| Bench; coverage; mutants (full, control draw) | all pass | 16 of 16; 100 %, 99.65 %; 96.7 %, 100 % | signoff bench, coverage, mutants, H7 |
-| Router markers | 0 | 0, reached in pass 7 | route log, H7 |
-| Instances outside the approved list; SLVT share | 0; at most 35 % | 0; 5.7 % of 59,621 cells | `make grade-compliance`, H7 |
-| Scan shift through every chain | pass | 9 of 9 chains, 5,127 flip-flops | `make grade-scan-sim`, H7 |
-| Four-state reset, grade's RTL | pass | no output unknown | `make grade-reset-sim`, H7 |
-| Floorplan, pin sides, macros, chains, layers | pass | 13 of 13 | `make grade-check-floorplan`, H7 |
-| Hand-off views read back | pass | pass, and the bad-input test | `make grade-views`, `grade-test-views`, H7 |
-| Record of figures | within 2 % | no figures recorded yet | signoff record, H7 |
-| Two clean builds, same `6_final.odb` | identical | met by H11 and H12 (commit cb35a6c, 4d8e2e0f1abc634e39974aeee19d58f7); the grade's present scripts (9d6b0f8) repeat through global route (H9) and have no clean final build yet | H9, H11, H12 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: clocks (a pending row with nothing left under it, since removed); open: slack, record | signoff, H7 |
+| Setup WNS at SS, 900 MHz | 0 | +2.0 ps, no failing endpoint | signoff slack, H14 |
+| Hold WNS at FF and SS | 0 | +10.4 ps, +20.6 ps | signoff slack, H14 |
+| Clock-pin slew at TT | at most 60 ps | 51.0 ps | signoff clocks, H14 |
+| Port-register skew at SS | 55.6 ps | 38.1 ps | signoff clocks, H14 |
+| IR drop, power on the workload at SS | 3 %; none | 2.58 %; 140.1 mW | signoff ir, power, H14 |
+| DRC, LVS, equivalence with the grade's netlist | clean; clean; pass | 0; clean; pass | signoff drc, lvs, equiv, H14 |
+| Bench; coverage; mutants (full, control draw) | all pass | 16 of 16; 100 %, 99.65 %; 96.7 %, 100 % | signoff bench, coverage, mutants, H14 |
+| Router markers | 0 | 0 | route log, H14 |
+| Instances outside the approved list; SLVT share | 0; at most 35 % | 0; 5.7 % of 59,621 cells | `make grade-compliance`, H14 |
+| Scan shift through every chain | pass | 9 of 9 chains, 5,127 flip-flops | `make grade-scan-sim`, H14 |
+| Four-state reset, grade's RTL | pass | no output unknown | `make grade-reset-sim`, H14 |
+| Floorplan, pin sides, macros, chains, layers | pass | pass | `make grade-check-floorplan`, H14 |
+| Hand-off views read back | pass | pass, and the bad-input test | `make grade-views`, `grade-test-views`, H14 |
+| Record of figures | within 2 % | recorded from H14 (`RECORD=1`) | signoff record, H14 |
+| Two clean builds, same `6_final.odb` | identical | met for 3383a5b: H14 and H15 both 51923b678dcde8dbf90371283c354b4b (H15 shares run R17's clean build up to the routed database) | H14, H15 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS haast_lsu_900, 28 passed | signoff, H14 |
+| One whole `make signoff` with all three levels | SIGNOFF PASS for each | not yet: R17 (c3eeb62) predates the planned skew | R17 |
 
-The setup miss is the address-error path of H2 again (the second attempt
-on it): `gen_unit[4].u_unit.operand_a[11]_reg`, clocked through the operand
+Before the planned skew, the grade missed setup by 4.2 ps (run H7, a clean
+build of 3011c3a). The miss was the address-error path of H2 again (the
+second attempt on it): `gen_unit[4].u_unit.operand_a[11]_reg`, clocked through the operand
 gate's branch, launches 48.8 ps after `address_fault_reg`'s ungated leaf.
 The gated tree and the register tree part at the clock port, so each side
 takes the 5 % derate on its whole insertion delay. The data path is SLVT
 already, and a sizing trial on the routed database stopped in detailed
-routing (DRT-1231). The two misses stand in `signoff/pending`
-(`runs/H6_balance_long_nets.rst`).
+routing (DRT-1231) (`runs/H6_balance_long_nets.rst`).
 
 The third attempt (runs H10 to H12, `runs/H9_repeat_and_shared_root.rst`)
 let the buffer nearest the clock port drive the gate tree's root too, so
@@ -255,8 +260,9 @@ went from LVT to RVT, 8.3 ps later, and the grade's sign-off passed setup
 (+10.4 ps at FF), the clock items (38.0 ps of port-register skew, 51.0 ps
 of clock-pin slew) and every other check but the record, and failed only
 the setup row of `signoff/pending`, which had nothing left under it and is
-removed. The margin is thin, and H13 is the stage by hand on H7's wires,
-not a clean build.
+removed. A clean build of 3383a5b (run H14) then took the same swap and
+signed off with setup +2.0 ps, the grade's figures above. The margin is
+thin: 2.0 ps at SS.
 
 The two clean builds of H7 and H8 differed in their database files from
 global route on. The cause is the free list of the block's table of
@@ -273,11 +279,12 @@ them, but no release 1.0 build has run since they went in: run R16, of
 8a40792 before them, built release 1.0 to R12's database
 (77acbb5b55b649c26a6175ccb94728a9) and release 1.1 to R12's ECO database.
 
-![Routed 900 MHz grade, run H7](doc/images/grade_h7.png)
+![Routed 900 MHz grade, run H14](doc/images/grade_h14.png)
 
-The picture shows H7's final database (`6_final.def`), drawn by
-`flow/picture.py` of commit 3011c3a: the floorplan, macros and pins of
-release 1.0, with the grade's own placement.
+The picture shows H14's final database (`6_final.def`), drawn by
+`flow/picture.py` in the ECO stage of commit 3383a5b: the floorplan, macros
+and pins of release 1.0, with the grade's own placement. H7's picture is
+`doc/images/grade_h7.png`.
 
 ## Closed and open
 
@@ -322,10 +329,18 @@ Closed:
 - The cause of the grade's database difference between clean builds (the
   order of the instance-header free list after the global-route repairs)
   and its fix, with two clean builds of cb35a6c giving the same
-  `6_final.odb` (runs H9, H11, H12).
-- The 900 MHz grade's clock checks: port-register skew 38.0 ps against
-  55.6 and clock-pin slew 51.0 ps against 60 on run H7's clean build,
-  met by the balance's construction rather than by outcome (run H6).
+  `6_final.odb` (runs H9, H11, H12), and two builds of 3383a5b giving
+  the same one (H14, H15).
+- The 900 MHz grade's sign-off: SIGNOFF PASS for `haast_lsu_900` on run
+  H14, a clean build of 3383a5b, with setup +2.0 ps, port-register skew
+  38.1 ps against 55.6 and clock-pin slew 51.0 ps against 60, and the
+  project's checks passing on it; its figures are in `runs/signoff.csv`.
+  The setup miss of H7 was mended by planned skew in the ECO stage, the
+  fourth attempt on that path class (runs H13 to H15).
+- Release 1.0's build does not change with the scripts that the grade
+  shares: run R17 (c3eeb62, with the repair hooks of `flow/route.tcl`) and
+  run V14 (3383a5b's `flow/eco.tcl`, on R17's routed database) both wrote
+  R12's database, 77acbb5b55b649c26a6175ccb94728a9.
 - Release 1.1's ECO ends with a closing step that times its database at
   SS, TT and FF, mends a setup or clock-slew miss by Vt swaps that keep
   every wire, and stops with the database removed on any miss left, where
@@ -333,19 +348,14 @@ Closed:
   database again, byte for byte).
 
 Open:
-- Release 1.2, the 900 MHz grade, is not signed off (section Release 1.2):
-  a clean build of 3011c3a missed setup by 4.2 ps on one endpoint (run
-  H7), after three attempts on that path class (H2, H7, and the shared
-  clock root of H11, -43.6 ps); the planned skew of 3383a5b met it by
-  2.5 ps on H7's routed database (H13), but no clean build of 3383a5b has
-  been signed off, and no figures of the grade are recorded. The same
-  final database of two clean builds was shown for cb35a6c (H11, H12). `make signoff` has not run with the grade
-  to its end: run R16 (8a40792) signed off releases 1.0 and 1.1 again with
-  R12's databases and records in 2 h 24 min, and its grade group was
-  stopped by hand to give its threads to H11 and H12; the whole run with
-  the grade is estimated at about 4 h 35 min on this machine. No release
-  1.0 build has run since `flow/route.tcl` gained the grade's repair hooks
-  (036dec8), which are empty for release 1.0.
+- Release 1.2 is not released. No whole `make signoff` of one commit has
+  yet given SIGNOFF PASS for all three levels. Run R17, of c3eeb62, ran to
+  its end in 4 h 45 min: releases 1.0 and 1.1 signed off again with R12's
+  databases and records, and its grade, built before the planned skew
+  (3383a5b), missed setup by 4.1 ps, so 25 steps passed and the grade's
+  sign-off failed. The grade's signed-off database (H14) and its repeat
+  (H15) come from `make grade-gds` of 3383a5b, one of them sharing R17's
+  build up to the routed database. The grade's setup margin is 2.0 ps.
 - Release 1.1's ECO signs off only on the release 1.0 build of runs R8,
   R11, R12 and R13. On a build like R9's (run R14) its sign-off failed
   setup by 2.2 ps (`gen_unit[0].u_unit.address_fault_reg` to
@@ -511,8 +521,9 @@ thread counts (eight each). `RECORD=1` makes each sign-off write its
 figures to `runs/signoff.csv`. It runs outside CI. Releases 1.0 and 1.1
 took 2 h 7 min on twelve threads in run R13 and 2 h 24 min in run R16,
 whose grade group was stopped by hand. The whole target with the grade
-has not run to its end; it is estimated at about 4 h 35 min (run R16). A
-clean `make grade-gds` took 2 h 11 min on eight threads in runs H11 and
+took 4 h 45 min in run R17 (c3eeb62), beside other runs at lower
+priority; the grade's group sets its length. A clean `make grade-gds`
+took 2 h 50 min on eight threads in run H14 beside R17, and 2 h 11 min on eight threads in runs H11 and
 H12, side by side, and 2 h 52 min on eight
 threads in run H7, beside a second build and other runs: 18 minutes through
 synthesis and placement, 22 for the clock tree, 71 for global route and
