@@ -188,7 +188,7 @@ values, so the west output budget becomes 785 ps and the west input window
 recorded in `runs/signoff.csv`. Release 1.2 is not yet released, because
 no whole `make signoff` of one commit has built and signed off all three
 levels: run R17, of c3eeb62, was started before the grade's last step and
-built the grade with H7's setup miss (section Release 1.2, open items).
+built the grade with H7's setup miss (see the Open list below).
 
 The plan comes from release 1.1's final database timed at 1.111 ns
 (specification, section 19.2, `make grade-plan`). It fails 639 setup
@@ -273,11 +273,14 @@ fillers take the entries in that order. Since commit 036dec8 the grade
 holds one unplaced, unconnected instance of every unused master through
 each repair and removes them in name order. Runs H11 and H12, two clean
 builds of cb35a6c on eight threads, then gave the same `6_final.odb`
-(4d8e2e0f1abc634e39974aeee19d58f7). For release 1.0 the hooks that
-`flow/route.tcl` gained are empty, since only the grade's settings define
-them, but no release 1.0 build has run since they went in: run R16, of
-8a40792 before them, built release 1.0 to R12's database
-(77acbb5b55b649c26a6175ccb94728a9) and release 1.1 to R12's ECO database.
+(4d8e2e0f1abc634e39974aeee19d58f7), and runs H14 and H15 of 3383a5b gave
+51923b678dcde8dbf90371283c354b4b. For release 1.0 the hooks that
+`flow/route.tcl` and `flow/eco.tcl` gained are empty, since only the
+grade's settings and make variables fill them: run R17 (c3eeb62, with the
+route hooks) built release 1.0 to R12's database
+(77acbb5b55b649c26a6175ccb94728a9) and release 1.1 to R12's ECO database,
+and run V14 ran 3383a5b's ECO stage on R17's routed release 1.0 database
+and wrote R12's database again (`runs/R17_release_run.rst`).
 
 ![Routed 900 MHz grade, run H14](doc/images/grade_h14.png)
 
