@@ -261,3 +261,5 @@ Notes on the table:
   c3eeb62 (4 h 45 min). Releases 1.0 and 1.1 signed off again with R12's
   databases; its row is release 1.0's sign-off. Its grade, built before
   the planned skew, missed setup by 4.1 ps (-0.004086 ns at sign-off).
+- P17 is ``.ci/run`` from a fresh clone of 6b01af8 with an empty ``HOME``,
+  on an otherwise idle machine (20 of 20 steps, 992 s).

@@ -408,12 +408,12 @@ Open:
   that stage differs. Release 1.0's scripts keep it, because without it
   every build would differ from the signed-off database. The grade leaves
   it out.
-- CI time varies with the machine and the load. Run P16, from a fresh
+- CI time varies with the machine and the load. Run P17, `.ci/run` from a
+  fresh clone of 6b01af8 with an empty `HOME`, passed 20 of 20 steps in
+  992 s on an otherwise idle machine; the later commits change only the
+  documents and run records. Run P16, from a fresh
   clone of cb35a6c with an empty `HOME`, passed 20 of 20 steps in 840 s
-  beside runs H11 and H12's global route. It has not run on the later
-  commits, which change `grade/clock_balance.tcl` (a file that the test
-  command does not reach, since it stops at global placement), the
-  documents and the run records. Run P15, from a fresh
+  beside runs H11 and H12's global route. Run P15, from a fresh
   clone of b16ba00 with an empty `HOME`, passed 20 of 20 steps in 805 s on
   an idle machine. Runs P13 and P14, which place the grade alone, took 16 min 11 s on a loaded machine and
   14 min 54 s on an idle one. Before that, `.ci/run` from a fresh clone of
