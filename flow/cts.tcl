@@ -8,6 +8,24 @@ set flow_dir   $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
+# ----------------------------------------------------------------------
+# Mirroring
+# ----------------------------------------------------------------------
+
+# optimize_mirroring visits nets in the order of a table keyed by their
+# addresses. In the repair's session those follow the threads' memory
+# allocation and change from run to run, so the cells are mirrored in a
+# session of their own, which repeats (run Q2).
+if {$::env(CTS_STEP) eq "mirror"} {
+  if {$mirror_cells} {
+    read_db $flow_dir/5_3_repaired.odb
+    optimize_mirroring
+    check_placement -verbose
+    write_db $flow_dir/5_cts.odb
+  }
+  exit
+}
+
 if {$::env(CTS_STEP) eq "tree"} {
   read_db $flow_dir/4_place.odb
 } else {
@@ -190,12 +208,13 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-if {$mirror_cells} {
-  optimize_mirroring
-}
 check_placement -verbose
 global_connect
-write_db $flow_dir/5_cts.odb
+if {$mirror_cells} {
+  write_db $flow_dir/5_3_repaired.odb
+} else {
+  write_db $flow_dir/5_cts.odb
+}
 
 # ----------------------------------------------------------------------
 # Reports

@@ -126,6 +126,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call run,$(ODB_PY) flow/scan.py restitch $(FLOW_DIR)/5_1_tree.odb $(FLOW_DIR)/5_2_restitched.odb \
 	  $(FLOW_DIR)/scan_chains_cts.txt,$(FLOW_DIR)/5_2_restitch.log)
 	$(call run,CTS_STEP=repair $(OPENROAD) flow/cts.tcl,$(FLOW_DIR)/5_3_repair.log)
+	$(call run,CTS_STEP=mirror $(OPENROAD) flow/cts.tcl,$(FLOW_DIR)/5_4_mirror.log)
 
 # ----------------------------------------------------------------------
 # Routing
