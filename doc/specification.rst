@@ -1437,8 +1437,9 @@ Step                           Grade
 =============================  ==============================================================
 Synthesis                      ABC maps for 1,111 ps
 Placement and repair           timed at 1.111 ns, Vt swaps to RVT and SLVT within the cap
-Mirroring                      left out, because ``optimize_mirroring`` does not repeat
-                               (run Q1)
+Mirroring                      left out, because ``optimize_mirroring`` in the repair's
+                               session does not repeat (run Q1); release 1.0 has mirrored
+                               in a session of its own since run Q2
 Clock tree                     built as in release 1.0, then balanced by
                                ``grade/clock_balance.tcl``
 Clock routing                  a routing rule with a free track on each side on M5 to M7

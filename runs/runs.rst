@@ -85,6 +85,8 @@ not exist. The record of each run is in the file named in its first column.
    ``H13_planned_skew.rst`` (H14)       3383a5b  sign-off       +2.0     0.0      +10.4     0         0       20,577
    ``H13_planned_skew.rst`` (H15)       3383a5b  ECO            +3.1     0.0      +10.4     0         \-      20,577
    ``R17_release_run.rst`` (R17)        c3eeb62  sign-off       +6.4     0.0      +10.1     0         0       20,611
+   ``Q2_mirroring_session.rst`` (R18)   6f3676d  global route   -88.2    unread   stopped   \-        \-      \-
+   ``Q2_mirroring_session.rst`` (Q2)    1171f87  global route   0.0      0.0      +14.8     0         \-      20,611
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -263,3 +265,10 @@ Notes on the table:
   the planned skew, missed setup by 4.1 ps (-0.004086 ns at sign-off).
 - P17 is ``.ci/run`` from a fresh clone of 6b01af8 with an empty ``HOME``,
   on an otherwise idle machine (20 of 20 steps, 992 s).
+- R18 is ``make signoff THREADS=12 RECORD=1`` from a clean clone of
+  6f3676d. Its release 1.0 build took R9's path in the clock-tree repair,
+  and it was stopped in global route; its row is global route before
+  repair. Only its WNS was read before its folder was removed. Q2 is the clock-tree repair without mirroring, mirroring in a
+  session of its own and global route on copies of R17's release 1.0
+  folder, four threads; its global-route database is R17's, byte for
+  byte, and its row is the routed estimate after repair.
