@@ -31,7 +31,7 @@ release 1.0 stays buildable as it was signed off.
 
 | Release | Commit | Content | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792) and R17 (c3eeb62) |
+| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792), R17 (c3eeb62) and R19 (1171f87, the first build with the mirroring in a session of its own) |
 | 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13; on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
 | 1.2 | not released | release 1.1's function implemented again for a 900 MHz core clock | SIGNOFF PASS, 28 checks passed, and 7 of 7 project checks, on run H14, a clean build of 3383a5b; not yet from one whole `make signoff` of its commit | H1 to H15 (grade runs), R17 |
 
@@ -74,6 +74,17 @@ R10's final database is R9's and R11's is R8's, byte for byte. Their
 commits were never published (`runs/R10_R11_release_runs.rst`). Run R12,
 from a clean checkout of 34a53ff, signed it off once more, and its route
 and figures repeat R8's pass for pass.
+
+The two outcomes come from `optimize_mirroring` at the end of the
+clock-tree repair (run Q1). It visits nets in the order of a table keyed
+by their memory addresses, which change from run to run in the repair's
+multi-threaded session. Since commit 1171f87 the cells are mirrored in a
+session of their own, which repeats, and from R13's restitched tree that
+session and global route gave R17's database byte for byte (run Q2). The
+clean build of run R19 (1171f87) wrote R12's final database,
+77acbb5b55b649c26a6175ccb94728a9, so the release's own database is what a
+build now gives, where run R18 (6f3676d, before the change) took R9's path
+and was stopped.
 
 Every figure below names the run that made it. The runs are recorded in
 `runs/`, and `runs/runs.rst` holds the table of runs. Unless a row says
@@ -359,24 +370,25 @@ Open:
   sign-off failed. The grade's signed-off database (H14) and its repeat
   (H15) come from `make grade-gds` of 3383a5b, one of them sharing R17's
   build up to the routed database. The grade's setup margin is 2.0 ps.
-- Release 1.1's ECO signs off only on the release 1.0 build of runs R8,
-  R11, R12 and R13. On a build like R9's (run R14) its sign-off failed
+- Release 1.1's ECO is signed off only on R12's release 1.0 database
+  (runs R8, R11 to R13, R16, R17 and R19). On a build like R9's (run R14) its sign-off failed
   setup by 2.2 ps (`gen_unit[0].u_unit.address_fault_reg` to
   `u_l0.store_match[3]_reg`) and the clock-pin slew limit by 0.29 ps,
   because the ECO's rerouting of old nets took the 3.3 ps and 0.2 ps that
   the build had to spare. With the closing step (run R15a) slack and clocks
   pass, with 15 Vt swaps of release 1.0 cells, and the ECO's own goal of no
-  resized release 1.0 cell fails. The goal is kept. A clean `make signoff`
-  therefore passes release 1.1 only when release 1.0's build takes R8's
-  path, as four of six clean builds have. The closing step was run on
+  resized release 1.0 cell fails. The goal is kept. Since commit 1171f87
+  a clean build is expected to give R12's release 1.0 database, on which
+  the ECO signs off (runs Q2 and R19), so a clean `make signoff` no
+  longer depends on the build's path. The closing step was run on
   copies of the two ECO folders, not through `make` from the start.
 - The commits of runs F3, F4, R10 and R11, and the CI dry run at b27e6ed,
   were never published. Their work is in commits dd0b445 and 34a53ff, and
   their records say so.
 - The except list of the frozen check is the list that the ECO wrote for
   the release 1.0 database it started from (`make eco-signoff-run` passes
-  it as `-D except=...`), because builds of release 1.0 differ in their
-  hold buffers (R8 against R9 and R10). A plain `signoff run` of the ECO's
+  it as `-D except=...`), because builds of release 1.0 before 1171f87
+  differed in their hold buffers (R8 against R9 and R10). A plain `signoff run` of the ECO's
   configuration reads the committed list (`eco/frozen_except.toml`, R11's,
   which R8's identical database shares) and fails the frozen check on any
   other build. The list is not held against the committed one.
@@ -399,16 +411,20 @@ Open:
   and the ECO stage), which a shared module would change, so the ECO keeps
   its own copies. The repeated blocks inside `eco/apply.tcl` are now
   shared procedures.
-- A build of release 1.0 is not repeatable bit for bit: six clean builds
-  gave R8's final database (R8, R11, R12 and R13, R13 byte for byte the
-  same as R12) or R9's path (R9 and R10). Run Q1 found the cause: the
-  detailed placer's `optimize_mirroring` at the end of the clock-tree
-  repair gives a different result from the same database from run to run,
-  with address randomization off and on one thread, and nothing else in
-  that stage differs. Release 1.0's scripts keep it, because without it
-  every build would differ from the signed-off database. The grade leaves
-  it out.
-- CI time varies with the machine and the load. Run P17, `.ci/run` from a
+- Before commit 1171f87 a build of release 1.0 was not repeatable bit
+  for bit: clean builds gave R8's final database (R8, R11, R12, R13, R16
+  and R17) or took R9's path (R9, R10 and R18). Runs Q1 and Q2 traced it
+  to `optimize_mirroring` in the clock-tree repair's session, which now
+  runs in a session of its own. One clean build with the change (R19) has
+  run, and it gave R12's database. The placement stage still mirrors in
+  the session of its repair. That step has given the same placed database
+  in every clean build so far, but it can change for the same cause, and
+  moving it would change release 1.0's placement, so it stays. The grade
+  mirrors no cells.
+- CI time varies with the machine and the load. Run P18, `.ci/run` from a
+  fresh clone of 3fee3fa with an empty `HOME`, at the lowest priority
+  beside run R19's release 1.0 build, passed 20 of 20 steps in 1,038 s.
+  Run P17, `.ci/run` from a
   fresh clone of 6b01af8 with an empty `HOME`, passed 20 of 20 steps in
   992 s on an otherwise idle machine; the later commits change only the
   documents and run records. Run P16, from a fresh
