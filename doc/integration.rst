@@ -521,12 +521,14 @@ flip-flop stands between every port and the SRAMs.
 11 900 MHz grade
 ================
 
-Release 1.2 is a 900 MHz grade of release 1.1 and is not yet released. It is
-implemented again from the RTL for a 1.111 ns core clock, and its views are
-made by ``make grade-views`` in ``build/grade900/views`` and read back in
-the same way as release 1.0's. The figures below come from the views of
-run H14, a clean build of commit 3383a5b whose sign-off passed. A release
-run of the grade has not yet built them from its release commit.
+Release 1.2 is a 900 MHz grade of release 1.1, released at commit
+1171f87. It is implemented again from the RTL for a 1.111 ns core clock,
+and its views are made by ``make grade-views`` in ``build/grade900/views``
+and read back in the same way as release 1.0's. The figures below come
+from the views of run H14, a clean build of commit 3383a5b. The release
+run R19 (1171f87) built the same views again: its LEF, netlist, Liberty
+and SDC files are H14's byte for byte, and its SPEF and GDS differ only in
+their date fields.
 
 11.1 What changes for a parent
 ------------------------------

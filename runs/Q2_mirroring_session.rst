@@ -98,6 +98,8 @@ it, so it stays.
 4 Open
 ======
 
-Q2 ran the new step only from R13's restitched tree. A clean build of
-1171f87 through ``make signoff`` (run R19) is the test that every stage
-from the tree on gives R12's database.
+Q2 ran the new step only from R13's restitched tree. The clean build of
+1171f87 in run R19 then gave the same clock-tree and global-route
+databases and R12's final database (``runs/R19_release_run.rst``). One
+clean build with the change has run, so that every build gives R12's
+database rests on it and on the repeat of each step shown here.

@@ -87,6 +87,7 @@ not exist. The record of each run is in the file named in its first column.
    ``R17_release_run.rst`` (R17)        c3eeb62  sign-off       +6.4     0.0      +10.1     0         0       20,611
    ``Q2_mirroring_session.rst`` (R18)   6f3676d  global route   -88.2    unread   stopped   \-        \-      \-
    ``Q2_mirroring_session.rst`` (Q2)    1171f87  global route   0.0      0.0      +14.8     0         \-      20,611
+   ``R19_release_run.rst`` (R19)        1171f87  sign-off       +6.4     0.0      +10.1     0         0       20,611
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -272,3 +273,10 @@ Notes on the table:
   session of its own and global route on copies of R17's release 1.0
   folder, four threads; its global-route database is R17's, byte for
   byte, and its row is the routed estimate after repair.
+- R19 is ``make signoff THREADS=12 RECORD=1`` from a clean clone of
+  1171f87 (4 h 48 min, 26 of 26 steps). It signed off releases 1.0 and 1.1 with R12's
+  databases and the grade with H14's, and wrote the committed records
+  again; its row is release 1.0's sign-off.
+- P18 is ``.ci/run`` from a fresh clone of 3fee3fa with an empty ``HOME``,
+  at the lowest priority beside R19's release 1.0 build (20 of 20 steps,
+  1,038 s).

@@ -10,9 +10,10 @@ two load pipes, an eight-entry L0 store buffer and a bank crossbar. Loads
 return through an align stage to the write ports. Misses, fills and
 evictions leave on the north edge and APB reaches the configuration and
 error registers. Release 1.2, a 900 MHz speed grade of release 1.1's
-function, has SIGNOFF PASS on a clean build (run H14) and is not yet
-released: no whole `make signoff` of one commit has signed off all three
-levels (section Release 1.2).
+function, is signed off: one `make signoff` from a clean checkout of
+commit 1171f87 (run R19) gave SIGNOFF PASS for releases 1.0 and 1.1 and
+for the grade, with every project check passing on each (section
+Release 1.2).
 
 ![Routed block](doc/images/routed.png)
 
@@ -32,8 +33,8 @@ release 1.0 stays buildable as it was signed off.
 | Release | Commit | Content | Sign-off | Runs |
 |---|---|---|---|---|
 | 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792), R17 (c3eeb62) and R19 (1171f87, the first build with the mirroring in a session of its own) |
-| 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13; on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
-| 1.2 | not released | release 1.1's function implemented again for a 900 MHz core clock | SIGNOFF PASS, 28 checks passed, and 7 of 7 project checks, on run H14, a clean build of 3383a5b; not yet from one whole `make signoff` of its commit | H1 to H15 (grade runs), R17 |
+| 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13 and R19 (1171f87); on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
+| 1.2 | 1171f87 | release 1.1's function implemented again for a 900 MHz core clock | SIGNOFF PASS, 28 checks passed, 8 of 8 project steps, in one `make signoff` with releases 1.0 and 1.1 (26 of 26 steps) | R19 (clean checkout of 1171f87); first signed off in H14 (3383a5b), the same final database; H1 to H15 (grade runs), R17 |
 
 Release 1.1 changes one rule at the registers. When more than one unit ends
 with an address error in one cycle, `ERR_EA_LO`, `ERR_EA_HI` and `ERR_INFO`
@@ -194,12 +195,13 @@ synthesis for a core clock period of 1.111 ns, with its own settings
 configuration (`signoff/haast_lsu_900.toml`, with the locked limits of
 `signoff/haast_lsu_900.limits.toml`). Port delays keep their absolute
 values, so the west output budget becomes 785 ps and the west input window
-606 ps. A clean build of commit 3383a5b (run H14) gave SIGNOFF PASS for
-`haast_lsu_900`, and the project's checks passed on it; its figures are
-recorded in `runs/signoff.csv`. Release 1.2 is not yet released, because
-no whole `make signoff` of one commit has built and signed off all three
-levels: run R17, of c3eeb62, was started before the grade's last step and
-built the grade with H7's setup miss (see the Open list below).
+606 ps. Release 1.2 is commit 1171f87. One `make signoff` from a clean
+checkout of it (run R19, 4 h 48 min on twelve threads) built releases 1.0,
+1.1 and the grade, and gave SIGNOFF PASS for all three, with every project
+check passing on each (`runs/R19_release_run.rst`). Its grade database is
+that of run H14, a clean build of 3383a5b, byte for byte, and the rows
+that R19 recorded for it are H14's, so the figures below are those of
+both runs.
 
 The plan comes from release 1.1's final database timed at 1.111 ns
 (specification, section 19.2, `make grade-plan`). It fails 639 setup
@@ -240,7 +242,7 @@ and the project's checks on H14's final database
 | Record of figures | within 2 % | recorded from H14 (`RECORD=1`) | signoff record, H14 |
 | Two clean builds, same `6_final.odb` | identical | met for 3383a5b: H14 and H15 both 51923b678dcde8dbf90371283c354b4b (H15 shares run R17's clean build up to the routed database) | H14, H15 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS haast_lsu_900, 28 passed | signoff, H14 |
-| One whole `make signoff` with all three levels | SIGNOFF PASS for each | not yet: R17 (c3eeb62) predates the planned skew | R17 |
+| One whole `make signoff` with all three levels | SIGNOFF PASS for each | SIGNOFF PASS for `haast_lsu`, `haast_lsu_eco` and `haast_lsu_900`, 26 of 26 steps, 4 h 48 min | R19 (1171f87) |
 
 Before the planned skew, the grade missed setup by 4.2 ps (run H7, a clean
 build of 3011c3a). The miss was the address-error path of H2 again (the
@@ -303,6 +305,12 @@ and pins of release 1.0, with the grade's own placement. H7's picture is
 ## Closed and open
 
 Closed:
+- Release 1.2: one `make signoff` from a clean checkout of 1171f87 (run
+  R19) gave SIGNOFF PASS for `haast_lsu`, `haast_lsu_eco` and
+  `haast_lsu_900`, and every project check passed on each (26 of 26
+  steps). Its three final databases are those of R12 (releases 1.0 and
+  1.1) and H14 (the grade), and the rows it recorded are the committed
+  ones.
 - Specification, interface specification, integration notes and review
   table (`doc/`), with the protocol models (`make model`) updated to the
   RTL's pipeline and eleven planted rule removals that each make a model
@@ -362,14 +370,8 @@ Closed:
   database again, byte for byte).
 
 Open:
-- Release 1.2 is not released. No whole `make signoff` of one commit has
-  yet given SIGNOFF PASS for all three levels. Run R17, of c3eeb62, ran to
-  its end in 4 h 45 min: releases 1.0 and 1.1 signed off again with R12's
-  databases and records, and its grade, built before the planned skew
-  (3383a5b), missed setup by 4.1 ps, so 25 steps passed and the grade's
-  sign-off failed. The grade's signed-off database (H14) and its repeat
-  (H15) come from `make grade-gds` of 3383a5b, one of them sharing R17's
-  build up to the routed database. The grade's setup margin is 2.0 ps.
+- The grade's setup margin is 2.0 ps at SS (runs H14 and R19), on the
+  clock-gate check of `u_align.u_wp1_gate`.
 - Release 1.1's ECO is signed off only on R12's release 1.0 database
   (runs R8, R11 to R13, R16, R17 and R19). On a build like R9's (run R14) its sign-off failed
   setup by 2.2 ps (`gen_unit[0].u_unit.address_fault_reg` to
@@ -540,8 +542,9 @@ thread counts (eight each). `RECORD=1` makes each sign-off write its
 figures to `runs/signoff.csv`. It runs outside CI. Releases 1.0 and 1.1
 took 2 h 7 min on twelve threads in run R13 and 2 h 24 min in run R16,
 whose grade group was stopped by hand. The whole target with the grade
-took 4 h 45 min in run R17 (c3eeb62), beside other runs at lower
-priority; the grade's group sets its length. A clean `make grade-gds`
+took 4 h 48 min in run R19 (1171f87), with only a CI dry run beside it
+for 17 minutes, and 4 h 45 min in run R17 (c3eeb62), beside other runs at
+lower priority; the grade's group sets its length. A clean `make grade-gds`
 took 2 h 50 min on eight threads in run H14 beside R17, and 2 h 11 min on eight threads in runs H11 and
 H12, side by side, and 2 h 52 min on eight
 threads in run H7, beside a second build and other runs: 18 minutes through
