@@ -240,7 +240,7 @@ and the project's checks on H14's final database
 | Floorplan, pin sides, macros, chains, layers | pass | pass | `make grade-check-floorplan`, H14 |
 | Hand-off views read back | pass | pass, and the bad-input test | `make grade-views`, `grade-test-views`, H14 |
 | Record of figures | within 2 % | recorded from H14 (`RECORD=1`) | signoff record, H14 |
-| Two clean builds, same `6_final.odb` | identical | met for 3383a5b: H14 and H15 both 51923b678dcde8dbf90371283c354b4b (H15 shares run R17's clean build up to the routed database) | H14, H15 |
+| Two clean builds, same `6_final.odb` | identical | met for 3383a5b: H14 and H15 both 51923b678dcde8dbf90371283c354b4b (H15 shares run R17's clean build up to the routed database), and the clean build of run R19 (1171f87) gave it again | H14, H15, R19 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS haast_lsu_900, 28 passed | signoff, H14 |
 | One whole `make signoff` with all three levels | SIGNOFF PASS for each | SIGNOFF PASS for `haast_lsu`, `haast_lsu_eco` and `haast_lsu_900`, 26 of 26 steps, 4 h 48 min | R19 (1171f87) |
 
