@@ -260,7 +260,7 @@ TEST_STEPS := "THREADS=8 cells" \
               -- \
               "THREADS=8 grade-place-global" \
               "THREADS=7 test-cells test-compliance test-eco-check test-model reset-sim test-reset-sim bench \
-               eco-bench grade-bench test-eco-markers test-eco-stops early-synth" \
+               eco-bench grade-bench grade-bench-units8 test-eco-markers test-eco-stops early-synth" \
               -- \
               "THREADS=2 $(GRADE_CI) compliance check-floorplan" \
               "THREADS=1 $(GRADE_CI) test-floorplan-check" \

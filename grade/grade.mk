@@ -8,7 +8,7 @@ GRADE_FLOW     := $(GRADE_DIR)/flow
 GRADE_NETLIST  := $(GRADE_DIR)/synth/haast_lsu.v
 GRADE_CONFIG   := signoff/haast_lsu_900.toml
 GRADE_PERIOD   := 1111
-GRADE_PATCHES  := eco/rtl.patch eco/tb.patch eco/drain_rtl.patch
+GRADE_PATCHES  := eco/rtl.patch eco/tb.patch eco/drain_rtl.patch eco/drain_tb.patch
 GRADE_RTL      := $(addprefix $(GRADE_SOURCE)/,$(RTL_FILES))
 
 # The router's result depends on its thread count, so the grade's flow
@@ -125,3 +125,27 @@ grade-compliance: $(GRADE_FLOW)/6_final.odb
 grade-check-floorplan: $(GRADE_FLOW)/6_final.odb
 	$(ODB_PY) scripts/check_floorplan.py --floorplan $(GRADE_FLOW)/2_floorplan.odb --placed $< \
 	  --chains $(GRADE_FLOW)/scan_chains_cts.txt --settings flow/settings.tcl
+
+# The bench may not override parameters, so the drain test runs with eight
+# units in a copy of the grade's source whose defaults are edited. The
+# bench's own build also gives --x-assign unique, without which Verilator
+# emits C++ that does not compile.
+GRADE_UNITS8 := $(GRADE_DIR)/units8
+
+.PHONY: grade-bench-units8
+grade-bench-units8: $(GRADE_SOURCE)/patched.txt
+	@rm -rf $(GRADE_UNITS8) && mkdir -p $(GRADE_UNITS8) && cp -r $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb $(GRADE_UNITS8)/
+	sed -i 's/^\(  parameter int NUM_UNITS = \)6$$/\18/' $(GRADE_UNITS8)/rtl/haast_lsu.sv
+	sed -i 's/^\(  localparam int  *NUM_UNITS = \)6;$$/\18;/' $(GRADE_UNITS8)/tb/haast_lsu_tb.sv
+	@grep -q '^  parameter int NUM_UNITS = 8$$' $(GRADE_UNITS8)/rtl/haast_lsu.sv && \
+	  grep -Eq '^  localparam int +NUM_UNITS = 8;$$' $(GRADE_UNITS8)/tb/haast_lsu_tb.sv || \
+	  { echo "NUM_UNITS not set to 8 in the copy"; exit 1; }
+	verilator --binary --timing -j $(THREADS) --top-module haast_lsu_tb --timescale 1ns/1ps -Wno-fatal \
+	  --x-assign unique --x-initial unique --Mdir $(GRADE_UNITS8)/obj -o bench \
+	  $(addprefix $(GRADE_UNITS8)/,$(RTL_FILES)) $(GRADE_UNITS8)/rtl/models/*.sv \
+	  $(addprefix $(GRADE_UNITS8)/tb/,clock_gate_cell.sv lsu_tb_pkg.sv haast_lsu_tb.sv) \
+	  > $(GRADE_UNITS8)/build.log 2>&1 || { tail -n 20 $(GRADE_UNITS8)/build.log; exit 1; }
+	$(GRADE_UNITS8)/obj/bench +test=drain_wait +period_ns=1.111 > $(GRADE_UNITS8)/drain_wait.log 2>&1 || true
+	@grep '^BENCH' $(GRADE_UNITS8)/drain_wait.log
+	@! grep -q 'BENCH FAIL' $(GRADE_UNITS8)/drain_wait.log && \
+	  test "$$(grep '^BENCH' $(GRADE_UNITS8)/drain_wait.log | tail -n 1)" = "BENCH PASS"
