@@ -84,9 +84,9 @@ listed below with the test or run that covers each one.
 |     |                                |          | fallback.                              |                                    |
 +-----+--------------------------------+----------+----------------------------------------+------------------------------------+
 | R9  | With every M9 strap as a       | medium   | Sign-off feeds the supply at points on | IR drop with bump-like sources,    |
-|     | supply pin, the IR check hides |          | the M9 straps on a 50 um grid. The M8  | first full pass. Not yet run.      |
-|     | the drop of the mesh. Fed from |          | and M9 straps over the bank rows are   |                                    |
-|     | bumps, the bank rows would     |          | sized for the 3% limit.                |                                    |
+|     | supply pin, the IR check hides |          | the M9 straps on a 50 um grid. The M8  | judged by sign-off in every whole  |
+|     | the drop of the mesh. Fed from |          | and M9 straps over the bank rows are   | run from R8 on (Haast-LSU          |
+|     | bumps, the bank rows would     |          | sized for the 3% limit.                | specification, section 15).        |
 |     | drop an estimated 4 to 8%.     |          |                                        |                                    |
 +-----+--------------------------------+----------+----------------------------------------+------------------------------------+
 | R10 | The plan allowed 1000 x N / 6  | medium   | NUM_UNITS is 6 or more. Below six, the | Trial synthesis record.            |
@@ -124,8 +124,13 @@ listed below with the test or run that covers each one.
 |     | the store needs cannot enter.  |          |                                        |                                    |
 +-----+--------------------------------+----------+----------------------------------------+------------------------------------+
 | S5  | A steady stream of stores to   | medium   | No store probe of the set is granted   | ``fill_evict`` run, EVICT behind a |
-|     | one line keeps the fill-port   |          | from the acceptance of a fill-port     | stream of stores.                  |
-|     | command for its set waiting.   |          | command until its last tag write.      |                                    |
+|     | one line keeps the fill-port   |          | from the acceptance of a fill-port     | stream of stores, and its          |
+|     | command for its set waiting.   |          | command until its last tag write.      | ``drain_wait`` case, a byte store  |
+|     |                                |          | While the command waits for an L0      | and a stream of loads of its       |
+|     |                                |          | entry of its set and way, probes that  | column with an EVICT behind them,  |
+|     |                                |          | read a bank column are held, so loads  | with six units in the bench and    |
+|     |                                |          | of the entry's column cannot keep it   | eight in ``make                    |
+|     |                                |          | from draining.                         | grade-bench-units8``.              |
 +-----+--------------------------------+----------+----------------------------------------+------------------------------------+
 | S6  | The two load pipes can finish  | high     | At most one load is granted a cycle,   | ``fill_evict`` run, six loads      |
 |     | two loads in one cycle, both   |          | so write port 0 has no contention and  | waiting on one line, and           |
@@ -257,5 +262,4 @@ under ``model/``, run by ``make model`` outside CI. The quoted names are their
 own invariants, rules and assertion messages, and their results are recorded
 in the Haast-LSU specification, section 16. The flow runs are recorded under
 ``runs/``. The routed timing of review case R8 and the IR drop with
-bump-like sources are judged in every whole sign-off run, the latest being
-run R8.
+bump-like sources are judged in every whole sign-off run from run R8 on.

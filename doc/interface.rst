@@ -54,7 +54,11 @@ Clock      Domain  Functional  Scan shift
 ``pclk``   APB     10 ns       10 ns
 =========  ======  ==========  ==========
 
-Both clocks must run while either reset is asserted.
+Both clocks must run while either reset is asserted. Outside a reset either
+clock may stop while its side is idle. The core side is idle when no unit
+is busy, no fill-port command is held, no evict beat or miss request is
+offered and no APB transfer is in progress, and the APB side when no
+transfer is in progress.
 
 2.2 Port budgets
 ----------------
@@ -401,11 +405,15 @@ An operation meets no contention when each of its reads gets its go in the
 first cycle of the request, its access hits on both halves of a split, no
 older operation that it is ordered against (section 10) is unfinished, no
 older operation with an address error matches its bytes in address bits 43:3
-in its cycle 2 (section 4.2), L0 has
-room for a store, and no fill-port command is in progress. Otherwise the
-operation waits, in cycle 0 for its reads and in cycle 2 for its memory
-access. An access that misses repeats cycles 2 to 4 after its line's FILL
-beat 1 has been written.
+in its cycle 2 (section 4.2), no older operation that is in cycle 2 at the
+same time conflicts with it, no store waits for L0 room in its cycle 2 or the
+cycle before, and no fill-port command is in progress. Two operations conflict
+when both are loads that are not split, both are stores that are not split,
+either one is split, both read the same bank column PA[4:3] or both are update
+forms. Every access except a store of a whole aligned doubleword reads its
+column. Otherwise the operation waits, in cycle 0 for its reads and in cycle 2
+for its memory access. An access that misses repeats cycles 2 to 4 after its
+line's FILL beat 1 has been written.
 
 9.4 Throughput
 --------------
@@ -503,7 +511,11 @@ core domain is out of reset and out of the tag clear. A command is accepted
 at an edge with ``fill_valid`` and ``fill_ready`` high and is held until it
 is done. A FILL beat is done when its tag has been written, and an EVICT when
 its second beat has been taken. Commands are carried out one at a time in the
-order of acceptance, and each takes several cycles.
+order of acceptance, and each takes several cycles. A command first waits
+for the stores to its set whose probes began before its acceptance, and for
+the stores held in L0 for its set and way (section 16). While it waits for
+L0 entries, probes that read a bank column are held, so a stream of loads
+cannot keep it waiting.
 
 11.5 Duties of the miss handler
 -------------------------------
@@ -515,8 +527,10 @@ them.
    that line, in set PA[12:6] with ``fill_tag`` = PA[43:13] and in a way of
    the handler's choice.
 2. No other command names that set and way between the two beats of a line.
-3. A way that holds a dirty line is evicted before it is filled, because
-   FILL beat 0 discards the old data.
+3. A way that holds a valid line is evicted before it is filled, because
+   FILL beat 0 discards the old data and the dirty bit is seen only as
+   ``evict_dirty``. A valid way may be filled without an EVICT only when no
+   store can have reached its line.
 4. A line is not filled into a set in which it is already valid in another
    way. This also applies to a line that no miss request asked for.
 5. ``evict_ready`` never depends on ``fill_ready`` or on the acceptance of
@@ -524,9 +538,10 @@ them.
    beat has been taken, so a handler that waits for the fill port before it
    takes evict beats deadlocks.
 6. A miss request for a line that the handler is already filling without a
-   request (a prefetch) is answered by that fill. The block sends no request
-   for a line once the FILL beat 1 of that line is accepted, but a request
-   sent before can cross the fill.
+   request (a prefetch) is answered by that fill. The block can still raise a
+   request for the line up to the edge at which FILL beat 1 of the line writes
+   its tag, at least three cycles after the beat is accepted. After that edge
+   it raises none for the line until the line is invalidated again.
 7. The evict beats of a line are written back before a miss request for
    that line is answered. The way is invalidated before its beats are sent,
    so a load of the line can miss, and its request can arrive, before the
@@ -565,11 +580,10 @@ a four-phase handshake:
 
 The number of wait states depends on the phase of the two clocks and on the
 previous transfer, and a bus master must accept any number. With both clocks
-at their functional periods, ``apb_pready`` rises within eight ``pclk``
-cycles of the start of the access phase, except in the seven cycles after an
-APB reset (section 13.3). A read returns the register value at the moment
-the core side performs it. The responses while the core domain is in reset
-are given in section 13.2.
+at their functional periods a transfer has at most eight wait states, except
+in the seven cycles after an APB reset (section 13.3). A read returns the
+register value at the moment the core side performs it. The responses while
+the core domain is in reset are given in section 13.2.
 
 12.2 Register map
 -----------------
@@ -582,8 +596,10 @@ Offset   Name            Access  Reset                   Content
 0x000    ``ID``          RO      0x4C53_5500 + N         Identification, 0x4C53_5506 with six units.
 0x004    ``CTRL``        RW      bits N-1:0 set          Bits N-1:0 ``unit_enable``, one bit for each unit.
 0x008    ``STATUS``      RO      0x0000_0003             Bit 0 tag clear in progress, bit 1 L0 empty,
-                                                         bits 7:4 L0 entries in use (0 to 8), bit 8 fill
-                                                         command held.
+                                                         bits 7:4 valid L0 entries (0 to 8), bit 8 fill
+                                                         command held. A valid entry holds merged stores
+                                                         not yet drained. Space reserved by stores in
+                                                         cycles 2 to 4 is not counted.
 0x00C    ``ERR_STATUS``  RW1C    0                       Bit 0 error recorded, bit 1 overflow (a further
                                                          error while bit 0 was set).
 0x010    ``ERR_EA_LO``   RO      0                       EA[31:0] of the recorded error.
@@ -658,7 +674,11 @@ The reset discards all core-domain state. Operations in the units are lost,
 and the tag clear that follows invalidates every line without writing back
 dirty data, so committed stores that have not been evicted are lost as well.
 Outstanding lines and the registers of section 12.2 return to their reset
-values. An evict beat or miss request not yet taken is withdrawn. Requests on
+values. An evict beat or miss request not yet taken is withdrawn. A command
+held when the reset takes effect is lost, and an EVICT that was not done
+sends no further beats. The miss handler sends a line whose FILL beat 1 was
+not accepted before the reset again from beat 0, because a beat 1 alone
+makes the way valid over whatever doublewords 0 to 3 hold. Requests on
 the read ports fall without a go, so the register file is expected to be
 reset with the core.
 
@@ -747,6 +767,11 @@ testbench must accept both.
 |                                    | order. The younger operation stays in cycle 0 until its own    |
 |                                    | request has had its go.                                        |
 +------------------------------------+----------------------------------------------------------------+
+| Operations that conflict (section  | Of those not held back for another reason (memory order, L0    |
+| 9.3) are in cycle 2 in the same    | room, a fill-port command or a held bank column), the oldest   |
+| cycle.                             | is granted. Each one that conflicts with an older one of them  |
+|                                    | waits, even when that older one loses to a third operation.    |
++------------------------------------+----------------------------------------------------------------+
 | A go and a cancel for one unit in  | The go retires the request and its data is discarded. The unit |
 | one cycle.                         | frees at the next edge unless another of its requests is still |
 |                                    | on a pin.                                                      |
@@ -790,8 +815,15 @@ testbench must accept both.
 |                                    | cannot hold a command back.                                    |
 +------------------------------------+----------------------------------------------------------------+
 | The L0 drain and a FILL or EVICT   | Stores held in L0 for that set and way are written into the    |
-| of the same set and way.           | banks before the command runs, so an EVICT carries them. The   |
-|                                    | drain and a beat do not use one bank in the same cycle.        |
+| of the same set and way.           | banks before the command runs, so an EVICT carries them. While |
+|                                    | the command waits for them, probes that read a bank column are |
+|                                    | held, so loads cannot keep an entry from draining. The drain   |
+|                                    | and a beat do not use one bank in the same cycle.              |
++------------------------------------+----------------------------------------------------------------+
+| A store that waits for L0 room,    | Probes that read a bank column are held in each cycle that     |
+| and loads that read bank columns.  | follows a cycle in which the store waited for room, L0 held    |
+|                                    | entries and none drained. A stream of loads therefore cannot   |
+|                                    | keep the store waiting.                                        |
 +------------------------------------+----------------------------------------------------------------+
 | Two accesses miss on one line, or  | One miss request is made. The other access waits for the same  |
 | an access misses while FILL beat 1 | tag write, or repeats its probe and hits.                      |
@@ -846,4 +878,10 @@ Release  Change
          (section 12.3). ``ERR_STATUS``, ``ERR_COUNT`` and every other port
          and register behave as in release 1.0. ``ID`` reads the same in both
          releases, so the release cannot be read at the registers.
+1.2      The 900 MHz grade of release 1.1, with the same ports and registers.
+1.3      A fill-port command that waits for L0 entries of its set and way, and
+         a store short of L0 room, hold the probes that read a bank column
+         (sections 11.4 and 16). In releases 1.0 to 1.2 a stream of loads of
+         one bank column, one accepted a cycle, keeps such a command or store
+         waiting for as long as the loads come.
 =======  ======================================================================

@@ -311,6 +311,12 @@ conflict bits.
   before an update reads the old tags.
 - No bank-reading probe is granted in a cycle in which a fill beat writes or
   an evict beat reads the banks.
+- No bank-reading probe is granted in a cycle that follows a cycle in which
+  a fill-port command waited for an L0 entry of its set and way (section
+  9.2).
+- No bank-reading probe is granted in a cycle that follows a cycle in which
+  a store that the ordering matrix did not block found too little L0 space
+  while L0 held entries and none drained.
 - No store probe is granted for a set from the acceptance of a fill-port
   command for that set until the command's last tag write. Holding stores
   only while the command waits is not enough, because a store that reads
@@ -361,6 +367,14 @@ choice runs beside the arbiter rather than after the grants. The ranks are
 kept in registers because counting them from the age order would take most
 of a cycle. The exclusion of stores in cycles 3 and 4 uses only the
 registered match vectors. The entry frees at the edge of its bank write.
+
+Because an eligible unit excludes its column whether or not it is granted,
+loads of one column can keep an entry in L0 for as long as they come. A
+fill-port command waiting for an L0 entry of its set and way, and a store
+short of L0 space, therefore hold the bank-reading probes as given in
+section 6. In a held cycle no eligible unit reads a column, so the drain
+takes the oldest of its three oldest entries that no store in cycle 3 or 4
+has matched and no beat uses.
 
 An entry that drains at the edge that registers a match is dropped from the
 match vector. Only a store of a whole aligned doubleword can meet this,
@@ -449,7 +463,10 @@ It waits until no L0 entry targets its set and way and no store in cycle 3 or
 not, because its hit is known only at the end of that cycle. A store that
 waits for a line counts for nothing, because its line may be the one the
 command brings. No store probe of the set is granted after the command has
-been accepted (section 6), so the command always proceeds. The guard is
+been accepted, so no entry of its set and way is added after the stores
+granted up to its acceptance have merged. While such entries hold the
+command, bank-reading probes are held (section 6), so loads cannot keep the
+entries from draining and the command always proceeds. The guard is
 evaluated on the registers of a cycle, and the tag read follows in the next
 cycle.
 
@@ -1264,10 +1281,15 @@ the models have not been run with these differences.
   probe that misses on the line of a held FILL beat 1, requested or not,
   takes an entry already marked as sent, so no miss request goes out, and
   the beat's tag write releases it. A FILL of a line that the block never
-  requested can still cross a miss request for that line sent before the
-  FILL was accepted, which the miss handler must answer with the fill under
-  way (section 11.5 of the interface specification). The message model's
-  handler fills only requested lines, so neither model covers this case.
+  requested can still cross a miss request for that line queued before, or
+  at the edge of, the acceptance of its beat 1. Such a request can be
+  raised up to the edge of the beat's tag write, and the miss handler must
+  answer it with the fill under way (section 11.5 of the interface
+  specification). The message model's handler fills only requested lines,
+  so neither model covers this case.
+- Neither model has the holds of bank-reading probes for a fill-port
+  command that waits for an L0 entry and for a store short of L0 space
+  (section 6). They only withhold grants.
 
 
 17 RTL freeze
@@ -1362,7 +1384,8 @@ the period less 326 ps. The constraints take the period from
 synthesis maps for the same period. The grade has its own settings
 (``grade/settings.tcl``), build folder and sign-off configuration
 (``signoff/haast_lsu_900.toml``). Its RTL and testbench are release 1.1's,
-the locked ``rtl/`` and ``tb/`` with the patches of section 18.
+the locked ``rtl/`` and ``tb/`` with the patches of section 18, and from
+release 1.3 on with those of section 20.
 
 19.2 Release 1.1 at 1.111 ns
 ----------------------------
@@ -1523,3 +1546,36 @@ free list differed from run to run (runs H7 and H8); the fillers of the
 final stage then took the freed entries in that order. With one instance
 of every unused master held through each repair, no entry is freed there,
 and the keepers' entries are freed in name order (run H9).
+
+
+20 Release 1.3
+==============
+
+20.1 Change
+-----------
+
+Release 1.3 is the 900 MHz grade with a bounded wait on the L0 drain. The
+drain passes over an entry whose bank column an eligible probe reads
+(section 7). With one bank-reading load of that column accepted every
+cycle, some eligible unit reads it in every cycle, so in releases 1.0 to
+1.2 the entry stays in L0 for as long as such loads come. A fill-port
+command for the entry's set and way then waits in its guard, and with
+eight units a store short of L0 room waits as well.
+
+Release 1.3 holds the bank-reading probes in both cases (section 6). The
+fill sequencer's bank hold register, which already holds them for an
+evict read, is also set in each cycle in which the command waits with an
+L0 entry of its set and way. The arbiter has a room hold register of its
+own, set after a cycle in which a store request was short of room, L0 held
+entries and none drained. Both are registers, so the request-to-grant loop
+of cycle 2 gains only an OR of two flip-flop outputs ahead of the gate that
+applies the hold. The holds count as contention (interface specification,
+section 9.3), so no stated figure changes. The bench's sustained workload
+keeps 1000 operations per 1000 cycles, and its mixed workload gives 862
+against 860 in release 1.2.
+
+The change is the patch ``eco/drain_rtl.patch``, applied after release
+1.1's patches, and the bench's ``drain_wait`` case is in
+``eco/drain_tb.patch``. Releases 1.0 and 1.1 keep their RTL, flow and
+databases.
+

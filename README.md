@@ -456,9 +456,11 @@ Open:
   The specification (section 4.2) shows that it leaves the same state as
   the design after the sweep, so no test at the ports can see it.
 - Full rate for narrow stores holds only when they avoid the bank columns
-  of the three stores before them (specification, section 2.2). With any
-  address and size the rate is 860 operations per 1000 cycles
-  (`workload_mixed`, R8), a weakness against the target of one a cycle.
+  of the three stores before them (specification, section 2.2). The mixed
+  workload (`workload_mixed`) ran at 860 operations per 1000 cycles in run
+  R8, and a stream of narrow stores alone is estimated at about 750
+  (specification, section 2.2, not measured by any run), a weakness against
+  the target of one a cycle.
 - Yosys merges each west output register with its internal copy, so
   `iss_fault`, `iss_busy`, `iss_ready` and the read requests are driven by
   the loaded flip-flop. The `keep` attribute does not stop the merge.
@@ -484,6 +486,7 @@ and each is listed here with that reason.
 | Change | Reason |
 |---|---|
 | An address error acts from a register in cycle 2: the unit's request is masked there and it frees at the end of cycle 2, with its `iss_fault` pulse in cycle 3 (`rtl/lsu_unit.sv`; interface specification, section 4.2) | Run R6's worst setup path at SS, -33.4 ps (`runs/reports/R6_setup_func_SS.rpt`): from `gen_unit[5].u_unit.operand_b[14]_reg` through the EA adder (XNOR and carry chain) and the OR and AND reduction of the error check into the free term of the issue choice, `u_issue.iss_unit[0]_reg`, 27 SLVT cells. All 15 failing endpoints (`iss_unit`, `named`, `ready_copy`, and the unit's state and request flags) lay behind that check. |
+| Release 1.3: a fill-port command that waits for an L0 entry of its set and way, and a store short of L0 room after a cycle without a drain, hold the bank-reading probes (`eco/drain_rtl.patch` on release 1.1's RTL; interface specification, sections 11.4 and 16) | The bench's `drain_wait` case (`eco/drain_tb.patch`): with a byte store in L0 and one load a cycle reading its bank column, release 1.2's RTL held an EVICT of the store's way until the loads stopped (beat 0 at 36 cycles after acceptance with six units and 44 with eight, against 16), and with eight units a store short of L0 room waited 43 cycles against 8. |
 
 ## Tools
 
@@ -509,7 +512,8 @@ compliance report's bad input, the ECO pin check and its bad input, the
 reference-model tests, the four-state reset simulation and its bad input,
 the bench with coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants` for each release (`make bench`,
-`eco-bench`, `grade-bench`), the ECO script's marker reader and its stops
+`eco-bench`, `grade-bench`), the grade's `drain_wait` case with eight units
+(`make grade-bench-units8`), the ECO script's marker reader and its stops
 (`make test-eco-markers`, `test-eco-stops`), and release 1.0's
 `signoff run --early` on its synthesized netlist (`make early-synth`).
 Last, on a legal copy of the grade's global placement, the compliance
@@ -579,6 +583,7 @@ sign-off took 25 minutes on four threads. Other targets:
 | `make grade-source`, `grade-synth` | the grade's patched copy in `build/grade900/source/`, and its netlist synthesized at 1,111 ps |
 | `make grade-place-global`, `grade-gds` | the grade's flow in `build/grade900/flow/` on `GRADE_THREADS` (8) |
 | `make grade-bench`, `grade-early` | the grade's bench, coverage and mutants, and its early sign-off on the legal global placement |
+| `make grade-bench-units8` | the bench's `drain_wait` case with eight units, on a copy of the grade's source with `NUM_UNITS` set to 8 |
 | `make grade-views`, `grade-signoff-run`, `grade-scan-sim`, `grade-reset-sim`, `grade-compliance`, `grade-check-floorplan` | the grade's views and checks |
 | `make grade-plan` | release 1.1's final database timed by path group at 1.111 ns, in `build/grade900/plan/` |
 | `make early-synth` | release 1.0's early sign-off on its synthesized netlist |
@@ -612,7 +617,7 @@ sign-off configuration takes it as `-D flow=DIR`.
 | `sdc/` | constraints by mode |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
 | `scripts/` | approved cell list, compliance report, floorplan check, scan shift simulation and build utilities |
-| `eco/` | release 1.1: RTL and bench patches, the ECO script and its make rules, the frozen exceptions |
+| `eco/` | release 1.1: RTL and bench patches, the ECO script and its make rules, the frozen exceptions; release 1.3: the drain-hold RTL and bench patches |
 | `grade/` | the 900 MHz grade: its make rules, settings, clock-tree balance and design description |
 | `signoff/` | sign-off configurations of the three releases, the specification's limits of each period and the pending list |
 | `doc/` | specification, interface specification, integration notes, review table |
