@@ -513,9 +513,8 @@ is done. A FILL beat is done when its tag has been written, and an EVICT when
 its second beat has been taken. Commands are carried out one at a time in the
 order of acceptance, and each takes several cycles. A command first waits
 for the stores to its set whose probes began before its acceptance, and for
-the stores held in L0 for its set and way (section 16). While it waits for
-L0 entries, probes that read a bank column are held, so a stream of loads
-cannot keep it waiting.
+the stores held in L0 for its set and way, which a stream of loads cannot
+hold back (section 16).
 
 11.5 Duties of the miss handler
 -------------------------------
