@@ -88,6 +88,7 @@ not exist. The record of each run is in the file named in its first column.
    ``Q2_mirroring_session.rst`` (R18)   6f3676d  global route   -88.2    unread   stopped   \-        \-      \-
    ``Q2_mirroring_session.rst`` (Q2)    1171f87  global route   0.0      0.0      +14.8     0         \-      20,611
    ``R19_release_run.rst`` (R19)        1171f87  sign-off       +6.4     0.0      +10.1     0         0       20,611
+   ``R20_release_1_3_run.rst`` (R20)    8fa40c8  sign-off       +6.4     0.0      +8.7      0         0       20,641
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -280,3 +281,11 @@ Notes on the table:
 - P18 is ``.ci/run`` from a fresh clone of 3fee3fa with an empty ``HOME``,
   at the lowest priority beside R19's release 1.0 build (20 of 20 steps,
   1,038 s).
+- R20 is ``make grade-synth`` and ``make grade-gds`` from a clean clone of
+  8fa40c8, release 1.3's RTL, on the grade's eight threads, with its views,
+  sign-off (``RECORD=1``) and checks at dfcfd59. Its row is the sign-off,
+  which failed only the clock-pin slew at TT (63.4 ps against 60 on three
+  pins).
+- P19 is ``.ci/run`` from a fresh clone of a6c1b50 with an empty ``HOME``,
+  at the lowest priority beside R20's global route (21 of 21 steps,
+  1,388 s).
