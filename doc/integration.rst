@@ -521,21 +521,26 @@ flip-flop stands between every port and the SRAMs.
 11 900 MHz grade
 ================
 
-Release 1.2 is a 900 MHz grade of release 1.1, released at commit
-1171f87. It is implemented again from the RTL for a 1.111 ns core clock,
-and its views are made by ``make grade-views`` in ``build/grade900/views``
-and read back in the same way as release 1.0's. The figures below come
-from the views of run H14, a clean build of commit 3383a5b. The release
-run R19 (1171f87) built the same views again: its LEF, netlist, Liberty
-and SDC files are H14's byte for byte, and its SPEF and GDS differ only in
-their date fields.
+The 900 MHz grade is implemented again from the RTL for a 1.111 ns core
+clock. Release 1.2 is the grade of release 1.1's function, released at
+commit 1171f87, and release 1.3 adds the bounded wait on the L0 drain
+(specification, section 20). The views are made by ``make grade-views`` in
+``build/grade900/views`` and read back in the same way as release 1.0's.
+The figures below are those of release 1.3, from the views of run R20, a
+clean build of commit 8fa40c8 whose views were made at dfcfd59. Release
+1.3 is not signed off: R20 missed the clock-pin slew limit at TT on three
+flip-flops (specification, section 20.2). Release
+1.2's figures, from run H14, are given in this document at commit 1171f87.
 
 11.1 What changes for a parent
 ------------------------------
 
-The outline, pins and layers do not change: H14's abstract LEF is identical,
-byte for byte, to release 1.0's (run R17's), so the top's floorplan and routing stay
-as they are. Every other view is new.
+The outline, pins and layers do not change. Release 1.2's abstract LEF
+(run H14) is identical, byte for byte, to release 1.0's (run R17's), and
+release 1.3 keeps the same floorplan and pin scripts, so the top's
+floorplan and routing stay as they are. R20's LEF was not compared with
+release 1.0's, because release 1.0 was not built in that run. Every other
+view is new.
 
 =====================  ==============================================================
 Item                   900 MHz grade
@@ -555,18 +560,16 @@ Views                  GDS, Liberty at SS and FF, netlist, SPEF at SS and FF and
 The grade's clock tree is balanced after it is built, so that its gated
 branches and SRAMs sit near the mean arrival and the data banks 45 ps after
 it (specification, section 19.3). The spread of the registers' clock
-latency, as the read-back of H14's views reports it, is given below with
-release 1.0's (run R13) beside it. H14's ranges are those of run H7's
-views as well: the ECO stage's clock-leaf swap moves eight flip-flops by
-8 ps inside them.
+latency, as the read-back of R20's functional-mode views reports it, is
+given below with release 1.0's (run R13) beside it.
 
 =====  ======  ====================  ====================
-Clock  Corner  900 MHz grade (H14)   Release 1.0 (R13)
+Clock  Corner  Release 1.3 (R20)     Release 1.0 (R13)
 =====  ======  ====================  ====================
-clk    SS      296.1 to 436.5 ps     322 to 492 ps
-clk    FF      178.0 to 270.3 ps     187 to 304 ps
-pclk   SS      78.0 to 98.4 ps       81 to 101 ps
-pclk   FF      45.2 to 58.7 ps       47 to 61 ps
+clk    SS      304.1 to 452.7 ps     322 to 492 ps
+clk    FF      177.0 to 277.7 ps     187 to 304 ps
+pclk   SS      79.1 to 99.0 ps       81 to 101 ps
+pclk   FF      45.4 to 58.9 ps       47 to 61 ps
 =====  ======  ====================  ====================
 
 A parent that balances its own tree to the block's clock pin takes the
@@ -575,9 +578,9 @@ insertion delay from the grade's Liberty, not from release 1.0's.
 11.3 Port timing
 ----------------
 
-The port timing of H14's models, in the form of section 9.2, is listed
-below (ps). The west clock-to-output at SS is 32.9 ps earlier than release
-1.0's and the north input setup 35.0 ps shorter. Both follow from the
+The port timing of R20's models, in the form of section 9.2, is listed
+below (ps). The west clock-to-output at SS is 16.3 ps earlier than release
+1.0's and the north input setup 31.8 ps shorter. Both follow from the
 grade's balanced tree and its repair at the shorter period, and were not
 traced further.
 
@@ -585,12 +588,12 @@ traced further.
 Side        Corner  Setup     Hold      Clock-to-output  Clock-to-output
                                         max              min
 ==========  ======  ========  ========  ===============  ===============
-West        SS      230.4     202.3     554.7            462.7
-West        FF      125.4     150.0     331.7            283.4
-East        SS      \-        \-        488.4            389.4
-East        FF      \-        \-        315.6            237.7
-North       SS      43.8      215.4     567.6            407.0
-North       FF      3.6       150.3     325.6            245.5
-South, APB  SS      229.5     -0.3      221.5            179.5
-South, APB  FF      118.6     10.6      120.9            101.7
+West        SS      195.2     196.7     571.3            487.0
+West        FF      111.4     151.7     358.9            297.5
+East        SS      \-        \-        608.0            440.6
+East        FF      \-        \-        356.7            270.4
+North       SS      47.0      201.6     651.2            405.6
+North       FF      -6.2      147.1     375.7            242.0
+South, APB  SS      233.3     -6.3      223.3            181.8
+South, APB  FF      122.8     8.2       123.5            104.4
 ==========  ======  ========  ========  ===============  ===============

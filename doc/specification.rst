@@ -1579,3 +1579,18 @@ The change is the patch ``eco/drain_rtl.patch``, applied after release
 ``eco/drain_tb.patch``. Releases 1.0 and 1.1 keep their RTL, flow and
 databases.
 
+20.2 Implementation
+-------------------
+
+Release 1.3 is built by the grade's flow of section 19.3, with its scripts
+and settings unchanged, from the synthesis of the patched RTL. Its first
+clean build (run R20) met setup at SS by 6.4 ps and hold at FF by 8.7 ps,
+with a routed design area of 20,641 um2, and failed one item of sign-off:
+the clock-pin slew at TT reached 63.4 ps against 60 on three flip-flops at
+the far end of one leaf net. The clock balance caps a leaf by its number of
+flip-flops and by its slew on the placement estimate, and this leaf spans
+45 um east and 54 um south of its buffer. Vt swaps of the buffer, its
+parent and its flip-flops reach 61.3 ps, so the mend needs a change of
+wires, either a split of the leaf on the routed database or a cap on a
+leaf's span in the balance.
+
