@@ -122,6 +122,21 @@ flip-flops onto a neighbouring leaf in an ECO that routes the two nets
 again, or a span cap in the balance and a new build. Neither was run.
 The miss stands in ``signoff/pending``.
 
+For the first of these, the same timing on sign-off's parasitics gave the
+figures below. The three far flip-flops are clocked at about 406 ps at SS,
+and the leaves within 25 um of them arrive at 355 to 387 ps, so a move
+makes their clock 19 to 51 ps earlier. Setup into them has 113 to 185 ps
+to spare and hold into them 36 to 44 ps, but hold from the flip-flop of
+set 69, way 2 has only 18.2 ps, which a move of more than about 18 ps
+would use up::
+
+    dirty_bit of set 55, way 0   D setup 135.9  hold 43.5   QN setup 439.0  hold 33.8
+    dirty_bit of set 69, way 2   D setup 113.6  hold 43.1   QN setup 495.0  hold 18.2
+    dirty_bit of set 6, way 0    D setup 184.9  hold 36.4   QN setup 467.2  hold 33.2
+    clknet_leaf_118_clk_regs     22 flip-flops, 386.7 ps, 23 um away
+    clknet_leaf_126_clk_regs     22 flip-flops, 378.2 ps, 15 um away
+    clknet_leaf_124_clk_regs      2 flip-flops, 356.6 ps,  1 um away
+
 The project's checks passed on R20's database: the views and their
 read-back with the damaged copies (``make grade-views``,
 ``grade-test-views``), the scan shift through 9 chains and 5,128
