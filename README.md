@@ -328,8 +328,8 @@ Its figures are listed below.
 
 | Item | Target | Release 1.3, run R20 | Run |
 |---|---|---|---|
-| EVICT behind a byte store and one load a cycle of its column | the bench's bound: beats within 16 and 19 cycles | beat 0 at 8 cycles, beat 1 at 11, with six and eight units (release 1.2: 36 and 44 cycles for beat 0) | bench `fill_evict`, `make grade-bench-units8` |
-| Store short of L0 room under such loads, eight units | the bench's bound: done within 8 cycles | 8 (release 1.2: 43) | `make grade-bench-units8` |
+| EVICT behind a byte store and one load a cycle of its column | the bench's bound: beats within 16 and 19 cycles | beat 0 at 8 cycles, beat 1 at 11, with six and eight units (release 1.2: 36 and 44 cycles for beat 0) | bench `fill_evict` in R20's sign-off (six units), `make grade-bench-units8` on R20's clone (eight) |
+| Store short of L0 room under such loads, eight units | the bench's bound: done within 8 cycles | 8 (release 1.2: 43) | `make grade-bench-units8` on R20's clone |
 | Setup WNS at SS, 900 MHz | 0 | +6.36 ps | signoff slack, R20 |
 | Hold WNS at FF and SS | 0 | +8.69 ps, +25.95 ps | signoff slack, R20 |
 | Clock-pin slew at TT | at most 60 ps | **63.4 ps on 3 of 5,128 pins, failed** | signoff clocks, R20 |
