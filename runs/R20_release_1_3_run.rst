@@ -137,6 +137,14 @@ would use up::
     clknet_leaf_126_clk_regs     22 flip-flops, 378.2 ps, 15 um away
     clknet_leaf_124_clk_regs      2 flip-flops, 356.6 ps,  1 um away
 
+A probe on a copy of R20's routed database moved the flip-flops of sets
+55 and 6 to ``clknet_leaf_126_clk_regs`` (and, in a second copy, that of
+set 69 to ``clknet_leaf_118_clk_regs``), removed the wires of the nets
+concerned and routed again incrementally. The detailed route started its
+schedule from pass 0 over the whole block, at 13 GB for each copy, so the
+move costs a whole detailed route. Both copies were stopped in pass 0,
+after 8 minutes, to leave memory for run R20b, and gave no figure.
+
 The project's checks passed on R20's database: the views and their
 read-back with the damaged copies (``make grade-views``,
 ``grade-test-views``), the scan shift through 9 chains and 5,128
