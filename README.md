@@ -442,7 +442,7 @@ Open:
   checked the grade alone, and releases 1.0 and 1.1, whose inputs have not
   changed, were not built again.
 - Run R20b, a second clean build of the grade (a6c1b50), repeated R20's
-  netlist and databases through the clock tree; its later stages had not
+  netlist and databases through global route; its later stages had not
   ended when this README was written.
 - Release 1.2's setup margin is 2.0 ps at SS (runs H14 and R19), on the
   clock-gate check of `u_align.u_wp1_gate`; release 1.3's is 6.4 ps
