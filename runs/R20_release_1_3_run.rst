@@ -158,16 +158,19 @@ on the clone as well. The record check wrote the grade's 18 figures to
 ========
 
 R20b is the same build from a clean clone of a6c1b50 on eight threads,
-started at 10:21 beside R20. Its netlist and databases through global
-route are R20's byte for byte. The MD5 sums are listed below, R20's alone
-for the stages that R20b had not reached when this record was written::
+started at 10:21 beside R20 and ended at 13:23. Its netlist and every
+database, through the final one and its DEF, are R20's byte for byte, so
+the flow repeats for release 1.3's RTL. The GDS files differ, and were not
+compared beyond their MD5 sums (earlier builds differed in their date
+fields alone)::
 
     haast_lsu.v        f7572665af0ee12ddc544d46cfd71a46   R20, R20b
     4_place.odb        ce636a723466e252c2aa2a69a70fe56f   R20, R20b
     5_cts.odb          ce4b646dd213ece0d208822cc59f46a3   R20, R20b
     6_1_global.odb     32f7d73c43425d926b692d1d0523329e   R20, R20b
-    6_2_routed.odb     9174d2831661a267718b892698d3e243   R20
-    6_final.odb        755706758e5304c66eb97962c5d1ee9a   R20
+    6_2_routed.odb     9174d2831661a267718b892698d3e243   R20, R20b
+    6_final.odb        755706758e5304c66eb97962c5d1ee9a   R20, R20b
+    6_final.def        dce827eee85313fb532be0f3301f96dd   R20, R20b
 
 5 Not run
 =========

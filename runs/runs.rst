@@ -89,6 +89,7 @@ not exist. The record of each run is in the file named in its first column.
    ``Q2_mirroring_session.rst`` (Q2)    1171f87  global route   0.0      0.0      +14.8     0         \-      20,611
    ``R19_release_run.rst`` (R19)        1171f87  sign-off       +6.4     0.0      +10.1     0         0       20,611
    ``R20_release_1_3_run.rst`` (R20)    8fa40c8  sign-off       +6.4     0.0      +8.7      0         0       20,641
+   ``R20_release_1_3_run.rst`` (R20b)   a6c1b50  ECO            +6.4     0.0      +8.2      0         \-      20,641
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -289,3 +290,6 @@ Notes on the table:
 - P19 is ``.ci/run`` from a fresh clone of a6c1b50 with an empty ``HOME``,
   at the lowest priority beside R20's global route (21 of 21 steps,
   1,388 s).
+- R20b is the same build as R20 from a clean clone of a6c1b50, beside it;
+  its final database is R20's, byte for byte, and its row is the ECO
+  stage's own timing.

@@ -363,7 +363,8 @@ Closed:
   case of the bench, six and eight units, failing on release 1.2's RTL and
   passing on release 1.3's), and the interface specification states the
   rule (section 16). Release 1.3's build passes every check but one
-  (below).
+  (below), and two clean builds (runs R20 and R20b, 8fa40c8 and a6c1b50)
+  gave the same final database, 755706758e5304c66eb97962c5d1ee9a.
 - Release 1.2: one `make signoff` from a clean checkout of 1171f87 (run
   R19) gave SIGNOFF PASS for `haast_lsu`, `haast_lsu_eco` and
   `haast_lsu_900`, and every project check passed on each (26 of 26
@@ -441,9 +442,6 @@ Open:
 - No whole `make signoff` has run since commit 1171f87. Run R20 built and
   checked the grade alone, and releases 1.0 and 1.1, whose inputs have not
   changed, were not built again.
-- Run R20b, a second clean build of the grade (a6c1b50), repeated R20's
-  netlist and databases through global route; its later stages had not
-  ended when this README was written.
 - Release 1.2's setup margin is 2.0 ps at SS (runs H14 and R19), on the
   clock-gate check of `u_align.u_wp1_gate`; release 1.3's is 6.4 ps
   (R20).
