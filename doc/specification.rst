@@ -1471,6 +1471,10 @@ Clock routing                  a routing rule with a free track on each side on 
 Repair after global route      one unplaced, unconnected instance of each master that the
                                design does not use, held through each repair and removed
                                in name order before legalisation
+Clock leaves after routing     each flip-flop whose clock pin is over 55 ps at TT moves
+                               to another leaf of its branch, and the changed nets are
+                               routed again (``grade/clock_leaves.tcl``, from release
+                               1.3, section 20.2)
 Timing ECO                     Vt swaps as in release 1.0, then planned skew: the clock
                                leaf of each register still missing setup one flavour
                                slower (``grade/eco_skew.tcl``)

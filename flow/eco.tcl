@@ -8,7 +8,9 @@ set flow_dir   $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
-read_db $flow_dir/6_2_routed.odb
+# The routed database, or the grade's database with mended clock leaves
+set eco_input $::env(ECO_INPUT)
+read_db $flow_dir/$eco_input.odb
 read_libraries {ss ff}
 set_dont_use $dont_use_cells
 source $rc_script
@@ -54,7 +56,7 @@ proc slack_summary {label} {
   return [list $setup $hold]
 }
 
-read_both $flow_dir/6_2_routed.spef
+read_both $flow_dir/$eco_input.spef
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints choose when they are read. Read again on the
@@ -159,7 +161,7 @@ if {$::env(ECO_STEP) eq "swaps"} {
       }
     }
     check_pin_nets $block $pins
-    read_both $flow_dir/6_2_routed.spef
+    read_both $flow_dir/$eco_input.spef
 
     # The swaps ignore hold, and a faster cell shortens every path through
     # it. A swapped cell whose output misses hold goes back to its old
@@ -187,7 +189,7 @@ if {$::env(ECO_STEP) eq "swaps"} {
           }
         }
       }
-      read_both $flow_dir/6_2_routed.spef
+      read_both $flow_dir/$eco_input.spef
     }
     puts "ECO: [llength $swapped] Vt swaps for setup, $reverted of them undone for hold"
   }
@@ -257,7 +259,7 @@ if {$::env(ECO_STEP) eq "swaps"} {
       lassign $choice inst new_master
       $inst swapMaster [$db findMaster $new_master]
     }
-    read_both $flow_dir/6_2_routed.spef
+    read_both $flow_dir/$eco_input.spef
     incr slowed [dict size $taken]
     puts "ECO: hold round $round, [llength $ends] endpoints under $hold_target ps, [dict size $taken] cells slowed"
     if {[dict size $taken] == 0} {
@@ -326,7 +328,7 @@ if {[llength $swaps]} {
     error "ECO: $lost nets lost their wires in a swap-only round"
   }
   puts "ECO: [llength $swaps] Vt swaps set, no wire changed"
-  read_both $flow_dir/6_2_routed.spef
+  read_both $flow_dir/$eco_input.spef
   lassign [slack_summary "swapped, scan_en free"] free_setup free_hold
 
 } elseif {$level >= 2 && ($free_setup < 0 || $free_hold < 0)} {

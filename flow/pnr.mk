@@ -19,6 +19,12 @@ GRADE_STAMP       := $(GRADE_SETTINGS) -- CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 GRADE_CTS_SCRIPTS ?=
 GRADE_ECO_SCRIPTS ?=
 
+# A speed grade may also mend the clock leaves of the routed database in
+# a stage of its own (GRADE_LEAF_SCRIPT), from whose database the ECO
+# stage then starts.
+GRADE_LEAF_SCRIPT ?=
+ECO_INPUT         := $(if $(GRADE_LEAF_SCRIPT),6_2_leaves,6_2_routed)
+
 OPENROAD  := openroad -no_splash -exit
 ODB_PY    := openroad -python -no_splash -exit
 FLOW_ENV  := THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) \
@@ -67,7 +73,10 @@ $(FLOW_DIR)/global_route.stamp: $(FLOW_DIR)/5_cts.odb FORCE
 $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
 	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl $(GRADE_STAMP)
 
-$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
+$(FLOW_DIR)/leaves.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
+	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl $(GRADE_LEAF_SCRIPT) $(GRADE_STAMP)
+
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/$(ECO_INPUT).odb FORCE
 	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl flow/eco.tcl flow/picture.py \
 	  $(GRADE_ECO_SCRIPTS) $(GRADE_SETTINGS) -- ECO_REPAIR=$(ECO_REPAIR) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
@@ -140,12 +149,17 @@ $(FLOW_DIR)/6_2_routed.odb: $(FLOW_DIR)/detail_route.stamp
 	@scripts/route_iterations.sh $(FLOW_DIR)/6_2_detail.log > $(FLOW_DIR)/reports/route_iterations.txt
 	@cat $(FLOW_DIR)/reports/route_iterations.txt
 
+# The grade's clock leaves, on the extracted routed database
+$(FLOW_DIR)/6_2_leaves.odb: $(FLOW_DIR)/leaves.stamp
+	$(call run,ECO_INPUT=6_2_routed $(OPENROAD) flow/extract.tcl,$(FLOW_DIR)/6_2_leaves_extract.log)
+	$(call run,$(OPENROAD) $(GRADE_LEAF_SCRIPT),$(FLOW_DIR)/6_2_leaves.log)
+
 # Last setup and hold misses are repaired on the routed database, and the
 # fill goes in after that.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/eco.stamp
-	$(call run,$(OPENROAD) flow/extract.tcl,$(FLOW_DIR)/6_3_extract.log)
-	$(call run,ECO_STEP=swaps ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco_swaps.log)
-	$(call run,ECO_STEP=final ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
+	$(call run,ECO_INPUT=$(ECO_INPUT) $(OPENROAD) flow/extract.tcl,$(FLOW_DIR)/6_3_extract.log)
+	$(call run,ECO_INPUT=$(ECO_INPUT) ECO_STEP=swaps ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco_swaps.log)
+	$(call run,ECO_INPUT=$(ECO_INPUT) ECO_STEP=final ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl,$(FLOW_DIR)/6_3_eco.log)
 
 # ----------------------------------------------------------------------
 # GDS

@@ -83,7 +83,7 @@ if {$level == 1} {
       set new_master ${base}_ASAP7_75t_[dict get $skew_slower $flavour]
       lassign [skew_worst] setup_before hold_before
       $leaf swapMaster [$db findMaster $new_master]
-      read_both $flow_dir/6_2_routed.spef
+      read_both $flow_dir/$eco_input.spef
       lassign [skew_worst] setup_after hold_after
       set hold_floor [expr {min($hold_before, $hold_target)}]
       if {$setup_after > $setup_before && $hold_after >= $hold_floor} {
@@ -91,7 +91,7 @@ if {$level == 1} {
         set verdict kept
       } else {
         $leaf swapMaster [$db findMaster $old_master]
-        read_both $flow_dir/6_2_routed.spef
+        read_both $flow_dir/$eco_input.spef
         set verdict undone
       }
       puts [format "ECO: skew round %d, %s %s to %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %s" \

@@ -19,7 +19,8 @@ GRADE_THREADS  ?= 8
 # period and settings file.
 GRADE_MAKE     := $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW) NETLIST=$(GRADE_NETLIST) \
                   CLK_PERIOD_PS=$(GRADE_PERIOD) GRADE_SETTINGS=grade/settings.tcl \
-                  GRADE_CTS_SCRIPTS=grade/clock_balance.tcl GRADE_ECO_SCRIPTS=grade/eco_skew.tcl
+                  GRADE_CTS_SCRIPTS=grade/clock_balance.tcl GRADE_ECO_SCRIPTS=grade/eco_skew.tcl \
+                  GRADE_LEAF_SCRIPT=grade/clock_leaves.tcl
 GRADE_VIEWS    := VIEWS_DIR=$(GRADE_DIR)/views VIEW_SOURCES=
 
 .PHONY: grade-plan grade-source grade-synth grade-place-global grade-gds grade-bench grade-early grade-views \
