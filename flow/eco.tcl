@@ -18,11 +18,8 @@ source $rc_script
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment M2 0.60
-set_global_routing_layer_adjustment M3 0.50
-set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5-M7 0.10
+source flow/reroute.tcl
+reroute_layers
 
 set block [ord::get_db_block]
 
@@ -384,12 +381,7 @@ if {[llength $swaps]} {
     -guide_file $flow_dir/route_eco.guide \
     -congestion_report_file $report_dir/congestion_eco.rpt
 
-  set_thread_count $::env(THREADS)
-  detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -verbose 1
-
-  check_antennas -report_file $report_dir/antenna_eco.rpt
+  reroute_detail eco
 
 } else {
   puts "ECO: nothing edited (ECO_REPAIR $level)"

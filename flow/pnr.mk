@@ -74,10 +74,11 @@ $(FLOW_DIR)/detail_route.stamp: $(FLOW_DIR)/6_1_global.odb FORCE
 	@scripts/stamp.sh $@ $< flow/settings.tcl flow/route.tcl $(GRADE_STAMP)
 
 $(FLOW_DIR)/leaves.stamp: $(FLOW_DIR)/6_2_routed.odb FORCE
-	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl $(GRADE_LEAF_SCRIPT) $(GRADE_STAMP)
+	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl flow/reroute.tcl $(GRADE_LEAF_SCRIPT) \
+	  $(GRADE_STAMP)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/$(ECO_INPUT).odb FORCE
-	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl flow/eco.tcl flow/picture.py \
+	@scripts/stamp.sh $@ $< $(FUNC_SDC) flow/settings.tcl flow/extract.tcl flow/eco.tcl flow/reroute.tcl flow/picture.py \
 	  $(GRADE_ECO_SCRIPTS) $(GRADE_SETTINGS) -- ECO_REPAIR=$(ECO_REPAIR) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE

@@ -65,14 +65,16 @@ read_all $flow_dir/6_2_routed.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment M2 0.60
-set_global_routing_layer_adjustment M3 0.50
-set_global_routing_layer_adjustment M4 0.30
-set_global_routing_layer_adjustment M5-M7 0.10
+source flow/reroute.tcl
+reroute_layers
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# clock_slew is also in eco/apply.tcl, and branch_root and distance in
+# grade/clock_balance.tcl. A file shared with them would change the
+# inputs of release 1.1's ECO and of the grade's clock-tree stage, and
+# rerun both.
 
 # Clock-pin slew at TT, rise and fall, as sign-off measures it
 proc clock_slew {pin} {
@@ -84,6 +86,20 @@ proc clock_slew {pin} {
     }
   }
   return $worst
+}
+
+# The slowest register clock pin at TT and its slew
+proc slowest_clock_pin {} {
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [clock_slew $pin]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin]
 }
 
 proc flop_pin {inst} {
@@ -177,10 +193,7 @@ foreach net [$block getNets] {
     taken 0]
 }
 
-set worst_before 0.0
-foreach pin [all_registers -clock_pins] {
-  set worst_before [expr {max($worst_before, [clock_slew $pin])}]
-}
+lassign [slowest_clock_pin] worst_before
 
 set report [open $report_dir/clock_leaves.txt w]
 puts $report [format "# Clock-pin slew at TT on the routed database: worst %.2f ps, %d flip-flops over %.0f ps" \
@@ -240,17 +253,22 @@ foreach entry [lsort -index 0 $slow] {
     $current $best [dict get $leaves $best time] $reach]
 }
 
-# With no move the routed database is kept, unless a clock pin is over
-# the limit.
-if {[llength $moves] == 0} {
-  set summary [format "clock leaves: no flip-flop moved; worst clock-pin slew at TT %.2f ps" $worst_before]
-  puts $report "# $summary"
-  close $report
+# The summary ends the report, and the stage stops if a clock pin is
+# still over the limit.
+proc finish {summary slew when} {
+  puts $::report "# $summary"
+  close $::report
   puts $summary
-  if {$worst_before > $slew_limit} {
-    error [format "clock leaves: clock-pin slew %.2f ps at TT is over the %.0f ps limit, and no leaf is in reach" \
-      $worst_before $slew_limit]
+  if {$slew > $::slew_limit} {
+    error [format "clock leaves: clock-pin slew %.2f ps at TT is over the %.0f ps limit %s" \
+      $slew $::slew_limit $when]
   }
+}
+
+# With no move the routed database is kept.
+if {[llength $moves] == 0} {
+  finish [format "clock leaves: no flip-flop moved; worst clock-pin slew at TT %.2f ps" $worst_before] \
+    $worst_before "with no leaf in reach"
   file copy -force $flow_dir/6_2_routed.odb $flow_dir/6_2_leaves.odb
   exit
 }
@@ -276,11 +294,7 @@ global_route -end_incremental \
   -guide_file $flow_dir/route_leaves.guide \
   -congestion_report_file $report_dir/congestion_leaves.rpt
 
-set_thread_count $::env(THREADS)
-detailed_route \
-  -output_drc $report_dir/leaves_drc.rpt \
-  -verbose 1
-check_antennas -report_file $report_dir/antenna_leaves.rpt
+reroute_detail leaves
 
 # The database is written under a working name before extraction, which
 # drops the router's patches, and takes the stage's name only once the
@@ -307,24 +321,9 @@ foreach net_name [lsort [dict keys $changed]] {
   }
   puts $report [format "%-60s %7.2f  %d flip-flops" $net_name $worst $sinks]
 }
-set worst_after 0.0
-set worst_pin ""
-foreach pin [all_registers -clock_pins] {
-  set slew [clock_slew $pin]
-  if {$slew > $worst_after} {
-    set worst_after $slew
-    set worst_pin [get_full_name $pin]
-  }
-}
-set summary [format "clock leaves: %d flip-flops moved, %d nets routed again; worst clock-pin slew at TT %.2f ps before, %.2f ps after (%s)" \
-  [llength $moves] [dict size $changed] $worst_before $worst_after $worst_pin]
-puts $report "# $summary"
-close $report
-puts $summary
-
-if {$worst_after > $slew_limit} {
-  error [format "clock leaves: clock-pin slew %.2f ps at TT is over the %.0f ps limit after the reroute" \
-    $worst_after $slew_limit]
-}
+lassign [slowest_clock_pin] worst_after worst_pin
+finish [format "clock leaves: %d flip-flops moved, %d nets routed again; worst clock-pin slew at TT %.2f ps before, %.2f ps after (%s)" \
+  [llength $moves] [dict size $changed] $worst_before $worst_after $worst_pin] \
+  $worst_after "after the reroute"
 file rename -force $flow_dir/6_2_leaves_work.odb $flow_dir/6_2_leaves.odb
 file delete $flow_dir/6_2_leaves_work.spef
