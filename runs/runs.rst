@@ -90,6 +90,7 @@ not exist. The record of each run is in the file named in its first column.
    ``R19_release_run.rst`` (R19)        1171f87  sign-off       +6.4     0.0      +10.1     0         0       20,611
    ``R20_release_1_3_run.rst`` (R20)    8fa40c8  sign-off       +6.4     0.0      +8.7      0         0       20,641
    ``R20_release_1_3_run.rst`` (R20b)   a6c1b50  ECO            +6.4     0.0      +8.2      0         \-      20,641
+   ``R21_clock_leaf_stage.rst`` (R21)   a3aa2d0  sign-off       +6.4     0.0      +8.2      0         0       20,641
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -293,3 +294,8 @@ Notes on the table:
 - R20b is the same build as R20 from a clean clone of a6c1b50, beside it;
   its final database is R20's, byte for byte, and its row is the ECO
   stage's own timing.
+- R21 is ``make grade-gds`` at a3aa2d0 in the project's build folder with
+  R20's databases, where make began at the new clock-leaf stage; it moved
+  three flip-flops, routed three clock nets again, and the ECO stage and
+  GDS followed. Its sign-off at 0104590 gave SIGNOFF PASS (clock-pin slew
+  52.5 ps at TT), and its row is that sign-off.

@@ -27,14 +27,14 @@ haast_lsu_900,core_area_um2,35539.6
 haast_lsu_900,die_area_um2,37234.4
 haast_lsu_900,excepted_endpoints,720
 haast_lsu_900,exceptions,26
-haast_lsu_900,hold_slack_ns,0.008685
+haast_lsu_900,hold_slack_ns,0.008165
 haast_lsu_900,max_delays_ns,1.111
 haast_lsu_900,period_ns,1.111
-haast_lsu_900,power_mw,140.5
-haast_lsu_900,setup_slack_ns,0.006363
+haast_lsu_900,power_mw,140.495
+haast_lsu_900,setup_slack_ns,0.006371
 haast_lsu_900,synth_cells,50648
 haast_lsu_900,timed_endpoints,24658
-haast_lsu_900,wire_length_um,787688
+haast_lsu_900,wire_length_um,787635
 haast_lsu_eco,bench_load_hit_cycles,4
 haast_lsu_eco,bench_ops_per_kcycle,1000
 haast_lsu_eco,bench_ops_per_kcycle_mixed,860
