@@ -526,11 +526,11 @@ clock. Release 1.2 is the grade of release 1.1's function, released at
 commit 1171f87, and release 1.3 adds the bounded wait on the L0 drain
 (specification, section 20). The views are made by ``make grade-views`` in
 ``build/grade900/views`` and read back in the same way as release 1.0's.
-The figures below are those of release 1.3, from the views of run R20, a
-clean build of commit 8fa40c8 whose views were made at dfcfd59. Release
-1.3 is not signed off: R20 missed the clock-pin slew limit at TT on three
-flip-flops (specification, section 20.2). Release
-1.2's figures, from run H14, are given in this document at commit 1171f87.
+The figures below are those of release 1.3, from the views of run R21,
+whose clock-leaf stage moved three flip-flops of run R20's routed database
+to other leaves (specification, section 20.2). Its port timing and clock
+latencies equal R20's to 0.1 ps. Release 1.2's figures, from run H14, are
+given in this document at commit 1171f87.
 
 11.1 What changes for a parent
 ------------------------------
@@ -538,8 +538,9 @@ flip-flops (specification, section 20.2). Release
 The outline, pins and layers do not change. Release 1.2's abstract LEF
 (run H14) is identical, byte for byte, to release 1.0's (run R17's), and
 release 1.3 keeps the same floorplan and pin scripts, so the top's
-floorplan and routing stay as they are. R20's LEF was not compared with
-release 1.0's, because release 1.0 was not built in that run. Every other
+floorplan and routing stay as they are. R21's LEF is R20's byte for
+byte; neither was compared with release 1.0's, because release 1.0 was not
+built in those runs. Every other
 view is new.
 
 =====================  ==============================================================
@@ -560,11 +561,11 @@ Views                  GDS, Liberty at SS and FF, netlist, SPEF at SS and FF and
 The grade's clock tree is balanced after it is built, so that its gated
 branches and SRAMs sit near the mean arrival and the data banks 45 ps after
 it (specification, section 19.3). The spread of the registers' clock
-latency, as the read-back of R20's functional-mode views reports it, is
+latency, as the read-back of R21's functional-mode views reports it, is
 given below with release 1.0's (run R13) beside it.
 
 =====  ======  ====================  ====================
-Clock  Corner  Release 1.3 (R20)     Release 1.0 (R13)
+Clock  Corner  Release 1.3 (R21)     Release 1.0 (R13)
 =====  ======  ====================  ====================
 clk    SS      304.1 to 452.7 ps     322 to 492 ps
 clk    FF      177.0 to 277.7 ps     187 to 304 ps
@@ -578,7 +579,7 @@ insertion delay from the grade's Liberty, not from release 1.0's.
 11.3 Port timing
 ----------------
 
-The port timing of R20's models, in the form of section 9.2, is listed
+The port timing of R21's models, in the form of section 9.2, is listed
 below (ps). The west clock-to-output at SS is 16.3 ps earlier than release
 1.0's and the north input setup 31.8 ps shorter. Both follow from the
 grade's balanced tree and its repair at the shorter period, and were not

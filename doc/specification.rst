@@ -1586,15 +1586,30 @@ databases.
 20.2 Implementation
 -------------------
 
-Release 1.3 is built by the grade's flow of section 19.3, with its scripts
-and settings unchanged, from the synthesis of the patched RTL. Its first
-clean build (run R20) met setup at SS by 6.4 ps and hold at FF by 8.7 ps,
-with a routed design area of 20,641 um2, and failed one item of sign-off:
-the clock-pin slew at TT reached 63.4 ps against 60 on three flip-flops at
-the far end of one leaf net. The clock balance caps a leaf by its number of
-flip-flops and by its slew on the placement estimate, and this leaf spans
-45 um east and 54 um south of its buffer. Vt swaps of the buffer, its
-parent and its flip-flops reach 61.3 ps, so the mend needs a change of
-wires, either a split of the leaf on the routed database or a cap on a
-leaf's span in the balance.
+Release 1.3 is built by the grade's flow of section 19.3 from the
+synthesis of the patched RTL. The flow's clock-leaf stage
+(``grade/clock_leaves.tcl``) was added for release 1.3; release 1.2 was
+built without it. The clock balance judges a leaf by its number of flip-flops and by its
+slew on the placement estimate, and one leaf of release 1.3, which it gave
+six flip-flops 50 to 59 um from its buffer, read 59.0 to 63.4 ps at TT
+once routed, against sign-off's 60 ps. The flow's extraction gives the
+same clock-pin slew as sign-off's there.
 
+The stage times every register clock pin at TT on the extracted routed
+database. Each flip-flop over 55 ps moves to another leaf of its branch
+whose buffer stands within 35 um, whose slowest pin is under 45 ps, which
+holds fewer than 24 flip-flops and has taken fewer than 3, and whose mean
+arrival at SS lies within 25 ps of the mean of ``clk``; of those, the leaf
+that keeps the flip-flop's arrival nearest, counting each micron from the
+buffer as a picosecond. The nets that lost or gained a pin are routed
+again, in the global router's incremental mode and then by the detailed
+router, the result is extracted and timed, and the stage stops if a clock
+pin is still over 60 ps. The ECO stage then repairs hold on the whole
+block as before.
+
+In release 1.3's build the stage moved three dirty-bit flip-flops of
+that leaf to two leaves 19 to 33 um away, which clock them about 21 ps
+earlier. The leaf's three load-pipe registers had no leaf in reach within
+the window and stayed. After the reroute the leaf read 28.7 ps and the
+block's slowest clock pin 52.5 ps, and sign-off gave setup +6.4 ps at SS,
+hold +8.2 ps at FF and port-register skew 44.6 ps (run R21).

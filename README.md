@@ -14,9 +14,9 @@ function, is signed off: one `make signoff` from a clean checkout of
 commit 1171f87 (run R19) gave SIGNOFF PASS for releases 1.0 and 1.1 and
 for the grade, with every project check passing on each (section
 Release 1.2). Release 1.3, the grade with a bounded wait on the L0 drain,
-is not signed off: its clean build (run R20) passed every check but the
-clock-pin slew, 63.4 ps at TT against 60 on 3 of 5,128 pins (section
-Release 1.3).
+is signed off as well: run R21, its clean build R20 continued through
+the grade's new clock-leaf stage, gave SIGNOFF PASS for the grade with
+every project check passing (section Release 1.3).
 
 ![Routed block](doc/images/routed.png)
 
@@ -38,7 +38,7 @@ release 1.0 stays buildable as it was signed off.
 | 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792), R17 (c3eeb62) and R19 (1171f87, the first build with the mirroring in a session of its own) |
 | 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13 and R19 (1171f87); on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
 | 1.2 | 1171f87 | release 1.1's function implemented again for a 900 MHz core clock | SIGNOFF PASS, 28 checks passed, 8 of 8 project steps, in one `make signoff` with releases 1.0 and 1.1 (26 of 26 steps) | R19 (clean checkout of 1171f87); first signed off in H14 (3383a5b), the same final database; H1 to H15 (grade runs), R17 |
-| 1.3 | not released | the 900 MHz grade with the L0 drain's waits bounded (interface specification, sections 16 and 17) | SIGNOFF FAIL, 27 checks passed, clocks failed (pending); every project check passed | R20 (clean checkout of 8fa40c8, checked at dfcfd59) |
+| 1.3 | 0104590 | the 900 MHz grade with the L0 drain's waits bounded (interface specification, sections 16 and 17) | SIGNOFF PASS, 28 checks passed, 6 of 6 project steps | R21 (the clock-leaf stage of a3aa2d0 on R20's routed database, signed off at 0104590); R20 (clean checkout of 8fa40c8, failed the clock-pin slew) |
 
 Release 1.1 changes one rule at the registers. When more than one unit ends
 with an address error in one cycle, `ERR_EA_LO`, `ERR_EA_HI` and `ERR_INFO`
@@ -316,55 +316,62 @@ bank-reading probes while such a command waits and after a cycle in which
 such a store saw no drain (specification, section 20; interface
 specification, section 16). The RTL and bench changes are the patches
 `eco/drain_rtl.patch` and `eco/drain_tb.patch`, which the grade's copy
-takes after release 1.1's, and the grade's flow, scripts and settings are
-unchanged. Releases 1.0 and 1.1 keep their RTL and databases. The grade's
-make targets now build release 1.3, and release 1.2 is built from a
-checkout of commit 1171f87.
+takes after release 1.1's. Releases 1.0 and 1.1 keep their RTL and
+databases. The grade's make targets now build release 1.3, and release 1.2
+is built from a checkout of commit 1171f87.
 
-Run R20 built the grade from a clean clone of commit 8fa40c8 and ran its
-views, sign-off and checks at dfcfd59, whose later commits change only the
-bench patch, the test steps and documents (`runs/R20_release_1_3_run.rst`).
+The grade's flow has one stage more for release 1.3, the clock-leaf stage
+(`grade/clock_leaves.tcl`, specification, section 20.2). It runs on the
+routed database, times every register clock pin at TT, moves each
+flip-flop over 55 ps to another leaf of its branch within reach and
+routes the changed nets again, and it stops if a pin is still over the
+60 ps limit. The first clean build of release 1.3 (run R20, 8fa40c8)
+failed only the clock-pin slew, 63.4 ps on three flip-flops that the clock
+balance had put at the far end of one leaf. Run R21 is `make grade-gds`
+at a3aa2d0 on R20's databases: make began at the new stage, which moved
+those three flip-flops to two neighbouring leaves and routed the three
+nets again in 16.5 minutes, and the ECO stage and GDS followed. Its
+sign-off and checks ran at 0104590 (`runs/R21_clock_leaf_stage.rst`).
 Its figures are listed below.
 
-| Item | Target | Release 1.3, run R20 | Run |
+| Item | Target | Release 1.3, run R21 | Run |
 |---|---|---|---|
-| EVICT behind a byte store and one load a cycle of its column | the bench's bound: beats within 16 and 19 cycles | beat 0 at 8 cycles, beat 1 at 11, with six and eight units (release 1.2: 36 and 44 cycles for beat 0) | bench `fill_evict` in R20's sign-off (six units), `make grade-bench-units8` on R20's clone (eight) |
+| EVICT behind a byte store and one load a cycle of its column | the bench's bound: beats within 16 and 19 cycles | beat 0 at 8 cycles, beat 1 at 11, with six and eight units (release 1.2: 36 and 44 cycles for beat 0) | bench `fill_evict` in R21's sign-off (six units), `make grade-bench-units8` on R20's clone (eight) |
 | Store short of L0 room under such loads, eight units | the bench's bound: done within 8 cycles | 8 (release 1.2: 43) | `make grade-bench-units8` on R20's clone |
-| Setup WNS at SS, 900 MHz | 0 | +6.36 ps | signoff slack, R20 |
-| Hold WNS at FF and SS | 0 | +8.69 ps, +25.95 ps | signoff slack, R20 |
-| Clock-pin slew at TT | at most 60 ps | **63.4 ps on 3 of 5,128 pins, failed** | signoff clocks, R20 |
-| Port-register skew at SS | 55.6 ps | 44.6 ps | signoff clocks, R20 |
-| IR drop, power on the workload at SS | 3 %; none | 2.59 %; 140.5 mW, estimate | signoff ir, power, R20 |
-| Router markers, DRC, LVS, equivalence | clean; pass | 0 (pass 8), 0, clean, pass | signoff routing, drc, lvs, equiv, R20 |
-| Bench; coverage; mutants (full, control draw) | all pass; 90 %; 85 %, 70 % | 16 of 16; 100 %, 99.65 %; 96.7 %, 100 % | signoff bench, coverage, mutants, R20 |
-| Throughput, sustained and mixed | 1000; none | 1000; 862 | signoff bench, R20 |
-| Instances outside the approved list; SLVT share | 0; at most 35 % | 0; 7.4 % of cells | `make grade-compliance`, R20 |
-| Scan shift, four-state reset, floorplan check, views | pass | 9 chains and 5,128 flip-flops; no output unknown; pass; pass | `make grade-scan-sim`, `grade-reset-sim`, `grade-check-floorplan`, `grade-views`, `grade-test-views`, R20 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL haast_lsu_900, 27 passed, clocks failed | signoff, R20 |
+| Setup WNS at SS, 900 MHz | 0 | +6.37 ps | signoff slack, R21 |
+| Hold WNS at FF and SS | 0 | +8.17 ps, +23.08 ps | signoff slack, R21 |
+| Clock-pin slew at TT | at most 60 ps | 52.5 ps (R20: 63.4 ps) | signoff clocks, R21 |
+| Port-register skew at SS | 55.6 ps | 44.6 ps | signoff clocks, R21 |
+| IR drop, power on the workload at SS | 3 %; none | 2.59 %; 140.5 mW, estimate | signoff ir, power, R21 |
+| Router markers, DRC, LVS, equivalence | clean; pass | 0, 0, clean, pass | signoff routing, drc, lvs, equiv, R21 |
+| Bench; coverage; mutants (full, control draw) | all pass; 90 %; 85 %, 70 % | 16 of 16; 100 %, 99.65 %; 96.7 %, 100 % | signoff bench, coverage, mutants, R21 |
+| Throughput, sustained and mixed | 1000; none | 1000; 862 | signoff bench, R21 |
+| Instances outside the approved list; SLVT share | 0; at most 35 % | 0; 7.4 % of cells | `make grade-compliance`, R21 |
+| Scan shift, four-state reset, floorplan check, views | pass | 9 chains and 5,128 flip-flops; no output unknown; pass; pass | `make grade-scan-sim`, `grade-reset-sim`, `grade-check-floorplan`, `grade-views`, `grade-test-views`, R21 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS haast_lsu_900, 28 passed | signoff, R21 |
 
-The three pins over the slew limit are the far flip-flops of one leaf net,
-whose buffer drives 18 flip-flops up to 45 um east and 54 um south of it.
-Vt swaps of the buffer, its parent and its flip-flops, which keep every
-wire, reach 61.3 ps on sign-off's parasitics, so the mend changes wires:
-the far flip-flops moved to a neighbouring leaf by an ECO that routes the
-two nets again, or a span cap in the clock balance and a new build. Neither
-has run, and the miss stands in `signoff/pending`.
+![Routed release 1.3, run R21](doc/images/grade_r21.png)
 
-![Routed release 1.3, run R20](doc/images/grade_r20.png)
-
-The picture shows R20's routed database, drawn by `flow/picture.py` in the
-routing stage of commit 8fa40c8: release 1.0's floorplan, macros and pins
+The picture shows R21's final database, drawn by `flow/picture.py` in the
+ECO stage of commit a3aa2d0: release 1.0's floorplan, macros and pins
 with the grade's own placement.
 
 ## Closed and open
 
 Closed:
+- Release 1.3: `make grade-gds` at a3aa2d0 on R20's databases (run R21)
+  gave SIGNOFF PASS for `haast_lsu_900` at 0104590, with the views, scan
+  shift, reset simulation, compliance report and floorplan check passing.
+  The clock-leaf stage took the clock-pin slew at TT from 63.4 ps (run
+  R20, 8fa40c8) to 52.5 ps, and its stop fires on R20's routed database
+  when no leaf is in reach. The grade's rows in `runs/signoff.csv` are
+  R21's.
 - The L0 drain's waits are bounded in release 1.3's RTL (`drain_wait`
   case of the bench, six and eight units, failing on release 1.2's RTL and
   passing on release 1.3's), and the interface specification states the
-  rule (section 16). Release 1.3's build passes every check but one
-  (below), and two clean builds (runs R20 and R20b, 8fa40c8 and a6c1b50)
-  gave the same final database, 755706758e5304c66eb97962c5d1ee9a.
+  rule (section 16). Two clean builds of release 1.3 through the detailed
+  route and the ECO stage (runs R20 and R20b, 8fa40c8 and a6c1b50) gave
+  the same databases, byte for byte.
 - Release 1.2: one `make signoff` from a clean checkout of 1171f87 (run
   R19) gave SIGNOFF PASS for `haast_lsu`, `haast_lsu_eco` and
   `haast_lsu_900`, and every project check passed on each (26 of 26
@@ -430,21 +437,34 @@ Closed:
   database again, byte for byte).
 
 Open:
-- Release 1.3 is not signed off: the clock-pin slew at TT is 63.4 ps
-  against 60 on 3 of 5,128 pins of one leaf net (run R20, listed in
-  `signoff/pending`). Vt swaps reach 61.3 ps, so the mend is a wire
-  change that has not run. Its hold margin is 8.69 ps at FF, under the ECO
-  stage's 10 ps target, which two paths from `rp2_go` missed at 8.2 ps.
+- Release 1.3's sign-off (run R21) is of a build that began at the
+  clock-leaf stage on R20's routed database, not of one `make` from an
+  empty build folder. R20 and R20b showed that the stages before it repeat
+  byte for byte.
+- Release 1.3's hold margin is 8.17 ps at FF, under the ECO stage's 10 ps
+  target, which two paths from `rp2_go` missed at 8.1 ps after its Vt
+  swaps.
+- The clock balance still judges a leaf on the placement estimate, so a
+  build can route a leaf over the slew limit; the clock-leaf stage mends
+  that on the routed database, at the cost of a detailed route of the
+  whole block (16.5 minutes in R21). The stage moves only flip-flops over
+  55 ps, and only to a leaf within 25 ps of the mean arrival, so a
+  flip-flop with no such leaf in reach stays (three did in R21, at 59 ps
+  before the reroute and under 29 ps after it).
 - Releases 1.0, 1.1 and 1.2, as released, hold a fill-port command for as
   long as one load a cycle reads the bank column of an L0 entry of its set
   and way, which can deadlock a system that polls a flag in that column.
-  Release 1.3 mends it and is not yet signed off.
-- No whole `make signoff` has run since commit 1171f87. Run R20 built and
-  checked the grade alone, and releases 1.0 and 1.1, whose inputs have not
-  changed, were not built again.
+  Release 1.3 mends it.
+- No whole `make signoff` has run since commit 1171f87. Runs R20 and R21
+  built and checked the grade alone, and releases 1.0 and 1.1 were not
+  built again. Their flow changes only in the name of the database that
+  the ECO stage reads (`ECO_INPUT`) and in `flow/reroute.tcl`, which holds
+  the ECO stage's routing settings unchanged, so their ECO stage will run
+  again at the next build and is expected to write the same databases;
+  no run has shown it.
 - Release 1.2's setup margin is 2.0 ps at SS (runs H14 and R19), on the
   clock-gate check of `u_align.u_wp1_gate`; release 1.3's is 6.4 ps
-  (R20).
+  (R21).
 - Release 1.1's ECO is signed off only on R12's release 1.0 database
   (runs R8, R11 to R13, R16, R17 and R19). On a build like R9's (run R14) its sign-off failed
   setup by 2.2 ps (`gen_unit[0].u_unit.address_fault_reg` to
@@ -480,6 +500,11 @@ Open:
   synthesis (`grade/grade.mk`) of the same shape as the ECO's
   (`eco/eco.mk`). They differ in their folders, patch lists and period,
   and were left as two short rule sets.
+- `duplicates` finds three procedures of `grade/clock_leaves.tcl` against
+  `grade/clock_balance.tcl` (`branch_root`, `distance`) and
+  `eco/apply.tcl` (`clock_slew`). A shared file would change the inputs of
+  the grade's clock-tree stage and of release 1.1's ECO, so the copies
+  stay until one of those stages changes for another reason.
 - `duplicates` still finds `eco/picture.py` against `flow/picture.py`,
   and the net procedures of `eco/apply.tcl` against `flow/eco.tcl`. Both
   `flow/` files are inputs of the release 1.0 build (the placement stage
@@ -631,7 +656,10 @@ H12, side by side, and 2 h 52 min on eight
 threads in run H7, beside a second build and other runs: 18 minutes through
 synthesis and placement, 22 for the clock tree, 71 for global route and
 its repair, and 61 for detailed route, the ECO stage and the GDS. Its
-sign-off took 25 minutes on four threads. Other targets:
+sign-off took 25 minutes on four threads. Release 1.3's clock-leaf stage
+took 22 minutes in run R21, where it moved three flip-flops; its
+extraction and timing, all it runs when it moves none, took 3 of them.
+Other targets:
 
 | Target | Result |
 |---|---|
