@@ -294,6 +294,9 @@ Notes on the table:
 - R20b is the same build as R20 from a clean clone of a6c1b50, beside it;
   its final database is R20's, byte for byte, and its row is the ECO
   stage's own timing.
+- P20 is ``.ci/run`` from a fresh clone of fae0c7a with an empty ``HOME``,
+  at the lowest priority beside a clean grade build and a clean release
+  1.0 build (21 of 21 steps, 1,349 s).
 - R21 is ``make grade-gds`` at a3aa2d0 in the project's build folder with
   R20's databases, where make began at the new clock-leaf stage; it moved
   three flip-flops, routed three clock nets again, and the ECO stage and

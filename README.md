@@ -521,7 +521,11 @@ Open:
   in every clean build so far, but it can change for the same cause, and
   moving it would change release 1.0's placement, so it stays. The grade
   mirrors no cells.
-- CI time varies with the machine and the load. Run P19, `.ci/run` from a
+- CI time varies with the machine and the load. Run P20, `.ci/run` from a
+  fresh clone of fae0c7a with an empty `HOME`, at the lowest priority
+  beside a clean grade build (global and detailed route) and a clean
+  release 1.0 build (placement), passed 21 of 21 steps in 1,349 s, over
+  the 20-minute aim; the eight-unit bench took 372 s. Run P19, `.ci/run` from a
   fresh clone of a6c1b50 with an empty `HOME`, at the lowest priority
   beside run R20's global route, passed 21 of 21 steps in 1,388 s, over
   the 20-minute aim; the eight-unit bench took 438 s of its function
