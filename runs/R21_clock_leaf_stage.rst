@@ -2,9 +2,9 @@
 .. R21_clock_leaf_stage.rst  Clock-leaf stage and sign-off of release 1.3
 .. ----------------------------------------------------------------------
 
-==========================================================
-R21: the clock-leaf stage and the sign-off of release 1.3
-==========================================================
+======================================================================
+R21, R22 and V15: the clock-leaf stage and the sign-off of release 1.3
+======================================================================
 
 1 Cause
 =======
@@ -157,13 +157,84 @@ The final database is ``6_final.odb`` 219a307d449d81e62b7e8cbe29147713,
 ``6_final.def`` 073afae611f0d1e3e358868cff252b03, and the stage's
 ``6_2_leaves.odb`` a6627b1316cae03c889f457305bdca26.
 
-5 Not run
+5 Run R22
 =========
 
-No clean build of a3aa2d0 or a later commit had ended when this record
-was written, so the release 1.3 that R21 signed off was built through
-the detailed route by R20 at 8fa40c8 and from the clock-leaf stage on at
-a3aa2d0. Commit c9a8407 changed the new stage's script and
-``flow/eco.tcl`` without changing what they do, and was not run through
-the stage. Releases 1.0 and 1.1 were not built again, and no whole
-``make signoff`` has run since 1171f87.
+R22 is a clean build of release 1.3 in a clone of a23fe24 with an empty
+build folder, started at 13:55 beside R21: ``make THREADS=3 grade-synth``
+and then the grade's stages through the detailed route, by make with the
+grade's variables on its eight threads, to 16:23. The clone then moved to
+eba0af5, whose commits change the flow only from the clock-leaf stage on,
+and ``make THREADS=4 RECORD=1 grade-gds`` found the earlier stages' stamps
+unchanged and ran the clock-leaf stage of c9a8407, the ECO stage and the
+GDS, in 33 minutes. Every database is R20's through the detailed route and
+R21's from the clock-leaf stage on, byte for byte, so c9a8407's script
+does what a3aa2d0's did, and the committed files rebuild the signed-off
+release 1.3 from an empty build folder::
+
+    haast_lsu.v        f7572665af0ee12ddc544d46cfd71a46   R20, R22
+    4_place.odb        ce636a723466e252c2aa2a69a70fe56f   R20, R22
+    5_cts.odb          ce4b646dd213ece0d208822cc59f46a3   R20, R22
+    6_1_global.odb     32f7d73c43425d926b692d1d0523329e   R20, R22
+    6_2_routed.odb     9174d2831661a267718b892698d3e243   R20, R22
+    6_2_leaves.odb     a6627b1316cae03c889f457305bdca26   R21, R22
+    6_final.odb        219a307d449d81e62b7e8cbe29147713   R21, R22
+    6_final.def        073afae611f0d1e3e358868cff252b03   R21, R22
+
+Its sign-off (``make THREADS=4 RECORD=1 grade-signoff-run``, 28 minutes)
+and checks ran at eba0af5 in the clone::
+
+    PASS  slack        36 of 36 items passed, 492 s
+    PASS  clocks       16 of 16 items passed, 1313 s
+    SIGNOFF PASS haast_lsu_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with R21's figures (setup +6.371 ps, hold +8.165 ps, clock-pin slew
+52.453 ps, port skew 44.6 ps); the 18 figures it recorded left the
+clone's ``runs/signoff.csv`` unchanged. The views (with the same LEF,
+Liberty, netlist and SDC files as R21's, byte for byte), their read-back
+and the damaged copies' failure, the scan shift through 9 chains and
+5,128 flip-flops, the reset simulation, the compliance report (SLVT
+7.4 %) and the floorplan check passed.
+
+6 Run V15
+=========
+
+The clock-leaf change touches two files of release 1.0's ECO stage
+(``flow/eco.tcl`` and ``flow/extract.tcl``, which now read the database
+that ``ECO_INPUT`` names, and ``flow/reroute.tcl``). V15 is ``make
+THREADS=12 gds``, release 1.0's first step of ``make signoff``, in a clean
+clone of fae0c7a with an empty build folder, from 15:37 to 16:57 beside
+R22 and the CI dry run P20. Its ``6_final.odb`` is R12's,
+77acbb5b55b649c26a6175ccb94728a9, the database of every release 1.0 build
+since 1171f87, after 8 Vt swaps in the ECO stage (setup -5.2 to +6.4 ps,
+hold +10.1 ps).
+
+The clone then ran ``make signoff``'s second stage for releases 1.0 and
+1.1 side by side (``scripts/run_steps.sh`` with the two groups of
+``SIGNOFF_STEPS``, four threads each, the ECO's routing on its own eight),
+from 17:02 to 18:04 beside R22's sign-off: 16 of 16 steps passed. The
+release 1.1 ECO wrote R12's database, 2e659608263f10e6e9fb38b2bdf13ec8, and
+both sign-offs compared their figures with the committed records::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS haast_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 151 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS haast_lsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The views of both releases with their read-back and damaged copies, the
+scan shift, reset simulation, compliance report and floorplan check of
+each, and the comparison of release 1.1's views with release 1.0's
+passed.
+
+7 Not run
+=========
+
+No whole ``make signoff`` ran. At fae0c7a and eba0af5, whose later commits
+change documents alone, the three levels were built from empty build
+folders and signed off in two runs side by side (V15 for releases 1.0 and
+1.1, R22 for the grade), with the steps that ``make signoff`` runs but
+with release 1.0's first step beside the grade's flow rather than before
+it. ``make grade-bench-units8`` was not run again for release 1.3, whose
+RTL and bench are R20's; CI runs it (run P20).
+

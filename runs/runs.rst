@@ -91,6 +91,8 @@ not exist. The record of each run is in the file named in its first column.
    ``R20_release_1_3_run.rst`` (R20)    8fa40c8  sign-off       +6.4     0.0      +8.7      0         0       20,641
    ``R20_release_1_3_run.rst`` (R20b)   a6c1b50  ECO            +6.4     0.0      +8.2      0         \-      20,641
    ``R21_clock_leaf_stage.rst`` (R21)   a3aa2d0  sign-off       +6.4     0.0      +8.2      0         0       20,641
+   ``R21_clock_leaf_stage.rst`` (R22)   eba0af5  sign-off       +6.4     0.0      +8.2      0         0       20,641
+   ``R21_clock_leaf_stage.rst`` (V15)   fae0c7a  sign-off       +6.4     0.0      +10.1     0         0       20,611
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -302,3 +304,12 @@ Notes on the table:
   three flip-flops, routed three clock nets again, and the ECO stage and
   GDS followed. Its sign-off at 0104590 gave SIGNOFF PASS (clock-pin slew
   52.5 ps at TT), and its row is that sign-off.
+- R22 is a clean build of release 1.3 from an empty build folder: a clone
+  of a23fe24 through the detailed route, moved to eba0af5 for the
+  clock-leaf stage, the ECO stage, the GDS, the sign-off and the checks.
+  Its databases are R20's through the detailed route and R21's after it,
+  byte for byte, and its row is its sign-off.
+- V15 is release 1.0's ``make THREADS=12 gds`` from a clean clone of
+  fae0c7a, then ``make signoff``'s groups for releases 1.0 and 1.1; both
+  final databases are R12's, byte for byte, and both signed off. Its row
+  is release 1.0's sign-off.

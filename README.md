@@ -16,7 +16,8 @@ for the grade, with every project check passing on each (section
 Release 1.2). Release 1.3, the grade with a bounded wait on the L0 drain,
 is signed off as well: run R21, its clean build R20 continued through
 the grade's new clock-leaf stage, gave SIGNOFF PASS for the grade with
-every project check passing (section Release 1.3).
+every project check passing, and run R22, a clean build, gave the same
+final database and SIGNOFF PASS again (section Release 1.3).
 
 ![Routed block](doc/images/routed.png)
 
@@ -35,10 +36,10 @@ release 1.0 stays buildable as it was signed off.
 
 | Release | Commit | Content | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792), R17 (c3eeb62) and R19 (1171f87, the first build with the mirroring in a session of its own) |
-| 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13 and R19 (1171f87); on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
+| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792), R17 (c3eeb62), R19 (1171f87, the first build with the mirroring in a session of its own) and V15 (clean checkout of fae0c7a, R12's database again) |
+| 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13, R19 (1171f87) and V15 (fae0c7a); on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
 | 1.2 | 1171f87 | release 1.1's function implemented again for a 900 MHz core clock | SIGNOFF PASS, 28 checks passed, 8 of 8 project steps, in one `make signoff` with releases 1.0 and 1.1 (26 of 26 steps) | R19 (clean checkout of 1171f87); first signed off in H14 (3383a5b), the same final database; H1 to H15 (grade runs), R17 |
-| 1.3 | 0104590 | the 900 MHz grade with the L0 drain's waits bounded (interface specification, sections 16 and 17) | SIGNOFF PASS, 28 checks passed, 6 of 6 project steps | R21 (the clock-leaf stage of a3aa2d0 on R20's routed database, signed off at 0104590); R20 (clean checkout of 8fa40c8, failed the clock-pin slew) |
+| 1.3 | 0104590 | the 900 MHz grade with the L0 drain's waits bounded (interface specification, sections 16 and 17) | SIGNOFF PASS, 28 checks passed, 6 of 6 project steps | R21 (the clock-leaf stage of a3aa2d0 on R20's routed database, signed off at 0104590); R22 (clean checkout of a23fe24, moved to eba0af5 before the clock-leaf stage: R21's final database, signed off again); R20 (clean checkout of 8fa40c8, failed the clock-pin slew) |
 
 Release 1.1 changes one rule at the registers. When more than one unit ends
 with an address error in one cycle, `ERR_EA_LO`, `ERR_EA_HI` and `ERR_INFO`
@@ -332,7 +333,10 @@ at a3aa2d0 on R20's databases: make began at the new stage, which moved
 those three flip-flops to two neighbouring leaves and routed the three
 nets again in 16.5 minutes, and the ECO stage and GDS followed. Its
 sign-off and checks ran at 0104590 (`runs/R21_clock_leaf_stage.rst`).
-Its figures are listed below.
+Run R22, a clean build from an empty build folder (a23fe24 through the
+detailed route, eba0af5 from the clock-leaf stage on), gave R21's final
+database byte for byte and the same sign-off figures. R21's figures are
+listed below.
 
 | Item | Target | Release 1.3, run R21 | Run |
 |---|---|---|---|
@@ -362,6 +366,10 @@ Closed:
 - Release 1.3: `make grade-gds` at a3aa2d0 on R20's databases (run R21)
   gave SIGNOFF PASS for `haast_lsu_900` at 0104590, with the views, scan
   shift, reset simulation, compliance report and floorplan check passing.
+  A clean build (run R22, from an empty build folder, moved from a23fe24
+  to eba0af5 before the clock-leaf stage) gave R21's final database byte
+  for byte, 219a307d449d81e62b7e8cbe29147713, and SIGNOFF PASS with the
+  same checks passing.
   The clock-leaf stage took the clock-pin slew at TT from 63.4 ps (run
   R20, 8fa40c8) to 52.5 ps, and its stop fires on R20's routed database
   when no leaf is in reach. The grade's rows in `runs/signoff.csv` are
@@ -437,10 +445,6 @@ Closed:
   database again, byte for byte).
 
 Open:
-- Release 1.3's sign-off (run R21) is of a build that began at the
-  clock-leaf stage on R20's routed database, not of one `make` from an
-  empty build folder. R20 and R20b showed that the stages before it repeat
-  byte for byte.
 - Release 1.3's hold margin is 8.17 ps at FF, under the ECO stage's 10 ps
   target, which two paths from `rp2_go` missed at 8.1 ps after its Vt
   swaps.
@@ -455,13 +459,12 @@ Open:
   long as one load a cycle reads the bank column of an L0 entry of its set
   and way, which can deadlock a system that polls a flag in that column.
   Release 1.3 mends it.
-- No whole `make signoff` has run since commit 1171f87. Runs R20 and R21
-  built and checked the grade alone, and releases 1.0 and 1.1 were not
-  built again. Their flow changes only in the name of the database that
-  the ECO stage reads (`ECO_INPUT`) and in `flow/reroute.tcl`, which holds
-  the ECO stage's routing settings unchanged, so their ECO stage will run
-  again at the next build and is expected to write the same databases;
-  no run has shown it.
+- No whole `make signoff` has run since commit 1171f87. At fae0c7a and
+  eba0af5 (whose later commits change documents alone) the three levels
+  were built from empty build folders and signed off in two runs side by
+  side, with the steps of `make signoff`: run V15 for releases 1.0 and 1.1
+  (SIGNOFF PASS for both, R12's two databases byte for byte, 16 of 16
+  steps) and run R22 for the grade.
 - Release 1.2's setup margin is 2.0 ps at SS (runs H14 and R19), on the
   clock-gate check of `u_align.u_wp1_gate`; release 1.3's is 6.4 ps
   (R21).
