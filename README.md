@@ -730,7 +730,7 @@ sign-off configuration takes it as `-D flow=DIR`.
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
 | `scripts/` | approved cell list, compliance report, floorplan check, scan shift simulation and build utilities |
 | `eco/` | release 1.1: RTL and bench patches, the ECO script and its make rules, the frozen exceptions; release 1.3: the drain-hold RTL and bench patches |
-| `grade/` | the 900 MHz grade: its make rules, settings, clock-tree balance and design description |
+| `grade/` | the 900 MHz grade: its make rules, settings, clock-tree balance, clock-leaf stage, planned-skew step and design description |
 | `signoff/` | sign-off configurations of the three releases, the specification's limits of each period and the pending list |
 | `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | run table and run records |
