@@ -8,7 +8,8 @@ GRADE_FLOW     := $(GRADE_DIR)/flow
 GRADE_NETLIST  := $(GRADE_DIR)/synth/haast_lsu.v
 GRADE_CONFIG   := signoff/haast_lsu_900.toml
 GRADE_PERIOD   := 1111
-GRADE_PATCHES  := eco/rtl.patch eco/tb.patch eco/drain_rtl.patch eco/drain_tb.patch
+GRADE_PATCHES  := eco/rtl.patch eco/tb.patch eco/drain_rtl.patch eco/drain_tb.patch \
+                  eco/rate_tb.patch
 GRADE_RTL      := $(addprefix $(GRADE_SOURCE)/,$(RTL_FILES))
 
 # The router's result depends on its thread count, so the grade's flow
@@ -127,10 +128,10 @@ grade-check-floorplan: $(GRADE_FLOW)/6_final.odb
 	$(ODB_PY) scripts/check_floorplan.py --floorplan $(GRADE_FLOW)/2_floorplan.odb --placed $< \
 	  --chains $(GRADE_FLOW)/scan_chains_cts.txt --settings flow/settings.tcl
 
-# The bench may not override parameters, so the drain test runs with eight
-# units in a copy of the grade's source whose defaults are edited. The
-# bench's own build also gives --x-assign unique, without which Verilator
-# emits C++ that does not compile.
+# The bench may not override parameters, so the drain and store rate tests
+# run with eight units in a copy of the grade's source whose defaults are
+# edited. The bench's own build also gives --x-assign unique, without which
+# Verilator emits C++ that does not compile.
 GRADE_UNITS8 := $(GRADE_DIR)/units8
 
 .PHONY: grade-bench-units8
@@ -148,5 +149,10 @@ grade-bench-units8: $(GRADE_SOURCE)/patched.txt
 	  > $(GRADE_UNITS8)/build.log 2>&1 || { tail -n 20 $(GRADE_UNITS8)/build.log; exit 1; }
 	$(GRADE_UNITS8)/obj/bench +test=drain_wait +period_ns=1.111 > $(GRADE_UNITS8)/drain_wait.log 2>&1 || true
 	@grep '^BENCH' $(GRADE_UNITS8)/drain_wait.log
-	@! grep -q 'BENCH FAIL' $(GRADE_UNITS8)/drain_wait.log && \
-	  test "$$(grep '^BENCH' $(GRADE_UNITS8)/drain_wait.log | tail -n 1)" = "BENCH PASS"
+	$(GRADE_UNITS8)/obj/bench +test=store_rate +period_ns=1.111 > $(GRADE_UNITS8)/store_rate.log 2>&1 || true
+	@grep '^BENCH' $(GRADE_UNITS8)/store_rate.log
+	@status=0; for test in drain_wait store_rate; do \
+	  ! grep -q 'BENCH FAIL' $(GRADE_UNITS8)/$$test.log && \
+	  test "$$(grep '^BENCH' $(GRADE_UNITS8)/$$test.log | tail -n 1)" = "BENCH PASS" || \
+	  { echo "$$test failed with eight units"; status=1; }; \
+	done; exit $$status
