@@ -8,7 +8,7 @@ GRADE_FLOW     := $(GRADE_DIR)/flow
 GRADE_NETLIST  := $(GRADE_DIR)/synth/haast_lsu.v
 GRADE_CONFIG   := signoff/haast_lsu_900.toml
 GRADE_PERIOD   := 1111
-GRADE_PATCHES  := eco/rtl.patch eco/tb.patch eco/drain_rtl.patch eco/drain_tb.patch \
+GRADE_PATCHES  := eco/rtl.patch eco/tb.patch eco/drain_rtl.patch eco/drain_tb.patch eco/rate_rtl.patch \
                   eco/rate_tb.patch
 GRADE_RTL      := $(addprefix $(GRADE_SOURCE)/,$(RTL_FILES))
 
