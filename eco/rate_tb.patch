@@ -1,8 +1,8 @@
 diff --git a/tb/haast_lsu_tb.sv b/tb/haast_lsu_tb.sv
-index 286f178..5f9b759 100644
+index 286f178..e6d17fc 100644
 --- a/tb/haast_lsu_tb.sv
 +++ b/tb/haast_lsu_tb.sv
-@@ -2054,6 +2054,106 @@ module haast_lsu_tb;
+@@ -2054,6 +2054,111 @@ module haast_lsu_tb;
      finish_test();
    endtask
  
@@ -19,7 +19,7 @@ index 286f178..5f9b759 100644
 +  // Immediate stores of 1, 2 or 4 bytes to random bank columns of 48 warm
 +  // lines, offered one a cycle. Each keeps off the doublewords of the twelve
 +  // stores before it, so only the drain and the bank reads limit the rate.
-+  task automatic test_store_rate();
++  task automatic store_rate_stream();
 +    bit [37:0] lines [$];
 +    lsu_op     ops [$];
 +    lsu_op     op;
@@ -37,7 +37,8 @@ index 286f178..5f9b759 100644
 +    int        column;
 +    int        size;
 +
-+    cycle_limit     = 20000;
++    if (cycle_limit < cycle + 20000)
++      cycle_limit = cycle + 20000;
 +    miss_ready_pct  = 100;
 +    evict_ready_pct = 100;
 +    fill_gap_max    = 0;
@@ -103,13 +104,25 @@ index 286f178..5f9b759 100644
 +    if (rate < bound)
 +      fail($sformatf("store rate: %0d stores per 1000 cycles with %0d units, bound %0d",
 +                     rate, NUM_UNITS, bound));
++  endtask
++
++  task automatic test_store_rate();
++    store_rate_stream();
 +    finish_test();
 +  endtask
 +
    // ----------------------------------------------------------------------
    // Test: load latency and every access form
    // ----------------------------------------------------------------------
-@@ -4705,6 +4805,7 @@ module haast_lsu_tb;
+@@ -2807,6 +2912,7 @@ module haast_lsu_tb;
+     test_dirty_bits();
+     test_reset_dirty();
+     test_drain_wait();
++    store_rate_stream();
+     finish_test();
+   endtask
+ 
+@@ -4705,6 +4811,7 @@ module haast_lsu_tb;
          test_drain_wait();
          finish_test();
        end

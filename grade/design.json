@@ -60,7 +60,6 @@
       "+test=cancel",
       "+test=order",
       "+test=fill_evict",
-      "+test=store_rate",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_apb",
