@@ -407,7 +407,8 @@ older operation that it is ordered against (section 10) is unfinished, no
 older operation with an address error matches its bytes in address bits 43:3
 in its cycle 2 (section 4.2), no older operation that is in cycle 2 at the
 same time conflicts with it, no store waits for L0 room in its cycle 2 or the
-cycle before, and no fill-port command is in progress. Two operations conflict
+cycle before, no store lost the grant in the cycle before while L0 held four
+entries or more (section 16), and no fill-port command is in progress. Two operations conflict
 when both are loads that are not split, both are stores that are not split,
 either one is split, both read the same bank column PA[4:3] or both are update
 forms. Every access except a store of a whole aligned doubleword reads its
@@ -824,6 +825,13 @@ testbench must accept both.
 |                                    | entries and none drained. A stream of loads therefore cannot   |
 |                                    | keep the store waiting.                                        |
 +------------------------------------+----------------------------------------------------------------+
+| Stores that wait in cycle 2, and   | In each cycle that follows a cycle in which an eligible store  |
+| the L0 drain.                      | lost the grant while L0 held four entries or more, stores that |
+|                                    | read the bank column of the oldest L0 entry are held, so that  |
+|                                    | entry can drain. Loads are not held. A stream of narrow stores |
+|                                    | therefore keeps the rate given in the specification, section   |
+|                                    | 2.2.                                                           |
++------------------------------------+----------------------------------------------------------------+
 | Two accesses miss on one line, or  | One miss request is made. The other access waits for the same  |
 | an access misses while FILL beat 1 | tag write, or repeats its probe and hits.                      |
 | of that line is being written.     |                                                                |
@@ -883,4 +891,10 @@ Release  Change
          (sections 11.4 and 16). In releases 1.0 to 1.2 a stream of loads of
          one bank column, one accepted a cycle, keeps such a command or store
          waiting for as long as the loads come.
+1.4      While a store waits in cycle 2 for another's grant and L0 holds four
+         or more entries, stores of the oldest entry's bank column are held
+         for a cycle (section 16). A stream of narrow stores runs at 931 to
+         959 operations per 1000 cycles with seven and eight units, where
+         release 1.3 gives 621 to 718. Releases 1.0 to 1.2 share release
+         1.3's drain exclusion.
 =======  ======================================================================

@@ -118,9 +118,26 @@ narrow store a cycle therefore holds full rate only when the drain always
 finds one of its three oldest entries in a column that no probe reads. The
 store-only phase of the sustained workload keeps every narrow store off the
 bank columns of the three stores before it to meet this condition. A random
-stream of narrow stores can fall below one operation a cycle. For stores that
-all read their columns, the Haast-LSU design review, section 1 (R11),
-estimates about 750 operations per 1000 cycles.
+stream of narrow stores falls below one operation a cycle. Stores that wait
+in cycle 2 also keep their columns from the drain, and from release 1.4 on
+they are held from the oldest entry's column while L0 is half full (section
+6), so that the drain keeps pace with seven and eight units.
+
+The bench's narrow-store stream (``store_rate``) offers 3000 immediate
+stores of 1, 2 or 4 bytes, one a cycle, to random bank columns of 48 valid
+lines, each off the doublewords of the twelve stores before it. Its rates
+in operations per 1000 cycles, for seeds 1 and 2, are listed below. The
+bench requires at least 900, or 97.5 % of the N/6 rate with fewer than six
+units.
+
+=========  ===========  ===========
+Units      Release 1.4  Release 1.3
+=========  ===========  ===========
+5          832, 833     832, 833
+6          968, 966     952, 934
+7          943, 931     718, 716
+8          956, 959     624, 621
+=========  ===========  ===========
 
 
 3 Units
@@ -317,6 +334,10 @@ conflict bits.
 - No bank-reading probe is granted in a cycle that follows a cycle in which
   a store that the ordering matrix did not block found too little L0 space
   while L0 held entries and none drained.
+- No store that reads the bank column of the oldest L0 entry is granted in
+  a cycle that follows a cycle in which an eligible store lost the grant
+  while L0 held four entries or more. The column is that of the entry that
+  is oldest in the held cycle.
 - No store probe is granted for a set from the acceptance of a fill-port
   command for that set until the command's last tag write. Holding stores
   only while the command waits is not enough, because a store that reads
@@ -375,6 +396,15 @@ short of L0 space, therefore hold the bank-reading probes as given in
 section 6. In a held cycle no eligible unit reads a column, so the drain
 takes the oldest of its three oldest entries that no store in cycle 3 or 4
 has matched and no beat uses.
+
+Stores that wait in cycle 2 exclude their columns in the same way, though
+only one of them is granted, and with seven or eight units they kept the
+drain below one entry a cycle. While an eligible store loses the grant and
+L0 holds four entries or more, the column of the entry that will be oldest
+in the next cycle is registered, and stores of that column are held in
+that cycle, so the entry drains unless a beat or a matched store excludes
+it. Loads are not held, so a stream of loads meets the bounds of release
+1.3.
 
 An entry that drains at the edge that registers a match is dropped from the
 match vector. Only a store of a whole aligned doubleword can meet this,
@@ -1385,7 +1415,8 @@ synthesis maps for the same period. The grade has its own settings
 (``grade/settings.tcl``), build folder and sign-off configuration
 (``signoff/haast_lsu_900.toml``). Its RTL and testbench are release 1.1's,
 the locked ``rtl/`` and ``tb/`` with the patches of section 18, and from
-release 1.3 on with those of section 20.
+release 1.3 on with those of section 20, and from release 1.4 on with
+those of section 21.
 
 19.2 Release 1.1 at 1.111 ns
 ----------------------------
@@ -1613,3 +1644,43 @@ earlier. The leaf's three load-pipe registers had no leaf in reach within
 the window and stayed. After the reroute the leaf read 28.7 ps and the
 block's slowest clock pin 52.5 ps, and sign-off gave setup +6.4 ps at SS,
 hold +8.2 ps at FF and port-register skew 44.6 ps (run R21).
+
+
+21 Release 1.4
+==============
+
+21.1 Change
+-----------
+
+Release 1.4 is release 1.3 with the drain kept at pace by stores that wait
+in cycle 2. A store that is eligible and loses the grant to another still
+keeps its bank column from the drain (section 7). Only one store is granted
+a cycle, so with seven or eight units several stores wait at once, and
+their columns often cover the three oldest L0 entries. L0 then fills, and
+release 1.3's room hold does not engage, because the drain still retires an
+entry in most cycles. A stream of narrow stores ran at 621 to 644
+operations per 1000 cycles with eight units and 713 to 730 with seven,
+against one a cycle (interface specification, section 9.4).
+
+Release 1.4 registers, at each edge at which an eligible store lost the
+grant while L0 held four entries or more, the column of the entry that will
+be oldest in the next cycle: the column of rank 1 if rank 0 drained at that
+edge, and of rank 0 otherwise. In that next cycle stores of the column are
+not eligible, so no eligible unit but a load excludes the entry. Holding
+stores alone keeps the load stream of release 1.3's ``drain_wait`` case
+within its bounds. The half-full condition keeps the hold out of the
+sustained workload, whose rate stays at 1000, and the mixed workload gives
+865 against 862 in release 1.3. The stream's figures are in section 2.2.
+
+The grant and the drain choice feed only the new register's input, beside
+the valid and rank registers that they already reach. In cycle 2 the
+eligibility of a store gains the AND of the registered column with its own
+columns, beside its L0 room check. Taking the drain exclusion from the
+granted units instead would put the grant ahead of the drain choice, which
+crosses the die to the banks (section 14.3).
+
+The change is the patch ``eco/rate_rtl.patch``, applied after release
+1.3's patches, and the bench's ``store_rate`` case is in
+``eco/rate_tb.patch``. The case runs alone with eight units in ``make
+grade-bench-units8``, and at the end of the ``fill_evict`` run with six.
+Releases 1.0 to 1.3 keep their RTL and databases.

@@ -318,8 +318,8 @@ such a store saw no drain (specification, section 20; interface
 specification, section 16). The RTL and bench changes are the patches
 `eco/drain_rtl.patch` and `eco/drain_tb.patch`, which the grade's copy
 takes after release 1.1's. Releases 1.0 and 1.1 keep their RTL and
-databases. The grade's make targets now build release 1.3, and release 1.2
-is built from a checkout of commit 1171f87.
+databases. Release 1.3 is built from a checkout of commit 4ed4c68, and
+release 1.2 from one of 1171f87.
 
 The grade's flow has one stage more for release 1.3, the clock-leaf stage
 (`grade/clock_leaves.tcl`, specification, section 20.2). It runs on the
@@ -567,9 +567,13 @@ Open:
 - Full rate for narrow stores holds only when they avoid the bank columns
   of the three stores before them (specification, section 2.2). The mixed
   workload (`workload_mixed`) ran at 860 operations per 1000 cycles in run
-  R8, and a stream of narrow stores alone is estimated at about 750
-  (specification, section 2.2, not measured by any run), a weakness against
-  the target of one a cycle.
+  R8. The bench's stream of narrow stores alone (`store_rate`, seeds 1 and
+  2) runs at 931 to 968 operations per 1000 cycles with six to eight units
+  in release 1.4, a weakness against the target of one a cycle. Releases
+  1.0 to 1.3 fall to 621 and 624 with eight units and 716 and 718 with
+  seven (release 1.3's RTL), because stores that wait in cycle 2 keep the
+  drain off their columns. Five units run at their own N/6 rate (832 and
+  833).
 - Yosys merges each west output register with its internal copy, so
   `iss_fault`, `iss_busy`, `iss_ready` and the read requests are driven by
   the loaded flip-flop. The `keep` attribute does not stop the merge.
@@ -596,6 +600,7 @@ and each is listed here with that reason.
 |---|---|
 | An address error acts from a register in cycle 2: the unit's request is masked there and it frees at the end of cycle 2, with its `iss_fault` pulse in cycle 3 (`rtl/lsu_unit.sv`; interface specification, section 4.2) | Run R6's worst setup path at SS, -33.4 ps (`runs/reports/R6_setup_func_SS.rpt`): from `gen_unit[5].u_unit.operand_b[14]_reg` through the EA adder (XNOR and carry chain) and the OR and AND reduction of the error check into the free term of the issue choice, `u_issue.iss_unit[0]_reg`, 27 SLVT cells. All 15 failing endpoints (`iss_unit`, `named`, `ready_copy`, and the unit's state and request flags) lay behind that check. |
 | Release 1.3: a fill-port command that waits for an L0 entry of its set and way, and a store short of L0 room after a cycle without a drain, hold the bank-reading probes (`eco/drain_rtl.patch` on release 1.1's RTL; interface specification, sections 11.4 and 16) | The bench's `drain_wait` case (`eco/drain_tb.patch`): with a byte store in L0 and one load a cycle reading its bank column, release 1.2's RTL held an EVICT of the store's way until the loads stopped (beat 0 at 36 cycles after acceptance with six units and 44 with eight, against 16), and with eight units a store short of L0 room waited 43 cycles against 8. |
+| Release 1.4: while an eligible store loses the grant and L0 holds four entries or more, stores of the oldest entry's bank column are held for a cycle (`eco/rate_rtl.patch` on release 1.3's RTL; specification, section 21; interface specification, section 16) | The bench's `store_rate` case (`eco/rate_tb.patch`): 3000 narrow stores offered one a cycle ran at 624 and 621 operations per 1000 cycles with eight units and 718 and 716 with seven on release 1.3's RTL, against the 900 that the case requires. |
 
 ## Tools
 
@@ -621,8 +626,8 @@ compliance report's bad input, the ECO pin check and its bad input, the
 reference-model tests, the four-state reset simulation and its bad input,
 the bench with coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants` for each release (`make bench`,
-`eco-bench`, `grade-bench`), the grade's `drain_wait` case with eight units
-(`make grade-bench-units8`), the ECO script's marker reader and its stops
+`eco-bench`, `grade-bench`), the grade's `drain_wait` and `store_rate` cases
+with eight units (`make grade-bench-units8`), the ECO script's marker reader and its stops
 (`make test-eco-markers`, `test-eco-stops`), and release 1.0's
 `signoff run --early` on its synthesized netlist (`make early-synth`).
 Last, on a legal copy of the grade's global placement, the compliance
@@ -695,7 +700,7 @@ Other targets:
 | `make grade-source`, `grade-synth` | the grade's patched copy in `build/grade900/source/`, and its netlist synthesized at 1,111 ps |
 | `make grade-place-global`, `grade-gds` | the grade's flow in `build/grade900/flow/` on `GRADE_THREADS` (8) |
 | `make grade-bench`, `grade-early` | the grade's bench, coverage and mutants, and its early sign-off on the legal global placement |
-| `make grade-bench-units8` | the bench's `drain_wait` case with eight units, on a copy of the grade's source with `NUM_UNITS` set to 8 |
+| `make grade-bench-units8` | the bench's `drain_wait` and `store_rate` cases with eight units, on a copy of the grade's source with `NUM_UNITS` set to 8 |
 | `make grade-views`, `grade-signoff-run`, `grade-scan-sim`, `grade-reset-sim`, `grade-compliance`, `grade-check-floorplan` | the grade's views and checks |
 | `make grade-plan` | release 1.1's final database timed by path group at 1.111 ns, in `build/grade900/plan/` |
 | `make early-synth` | release 1.0's early sign-off on its synthesized netlist |
@@ -729,7 +734,7 @@ sign-off configuration takes it as `-D flow=DIR`.
 | `sdc/` | constraints by mode |
 | `flow/` | synthesis, floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
 | `scripts/` | approved cell list, compliance report, floorplan check, scan shift simulation and build utilities |
-| `eco/` | release 1.1: RTL and bench patches, the ECO script and its make rules, the frozen exceptions; release 1.3: the drain-hold RTL and bench patches |
+| `eco/` | release 1.1: RTL and bench patches, the ECO script and its make rules, the frozen exceptions; release 1.3: the drain-hold RTL and bench patches; release 1.4: the column-hold RTL and narrow-store stream patches |
 | `grade/` | the 900 MHz grade: its make rules, settings, clock-tree balance, clock-leaf stage, planned-skew step and design description |
 | `signoff/` | sign-off configurations of the three releases, the specification's limits of each period and the pending list |
 | `doc/` | specification, interface specification, integration notes, review table |
