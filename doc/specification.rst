@@ -139,6 +139,14 @@ Units      Release 1.4  Release 1.3
 8          956, 959     624, 621
 =========  ===========  ===========
 
+The bench also runs the stream over three of the four columns, once for
+each column left out, because only such a stream shows the hold of a
+single column. With release 1.4 these run at 898 to 936 with six units,
+835 to 877 with seven and 811 to 863 with eight (seeds 1 to 4), and
+release 1.3 gives 763 to 821 with six. The bench requires 888 with six
+units or fewer (97.5 % of the N/6 rate at most) and 790 with seven or
+eight.
+
 
 3 Units
 =======

@@ -1,8 +1,8 @@
 diff --git a/tb/haast_lsu_tb.sv b/tb/haast_lsu_tb.sv
-index 286f178..e6d17fc 100644
+index 286f178..a932598 100644
 --- a/tb/haast_lsu_tb.sv
 +++ b/tb/haast_lsu_tb.sv
-@@ -2054,6 +2054,111 @@ module haast_lsu_tb;
+@@ -2054,6 +2054,127 @@ module haast_lsu_tb;
      finish_test();
    endtask
  
@@ -15,11 +15,12 @@ index 286f178..e6d17fc 100644
 +  localparam int        RATE_STORES   = 3000;
 +  localparam int        RATE_DISTANCE = 12;
 +  localparam int        RATE_NARROW   = 900;
++  localparam int        RATE_COLUMNS  = NUM_UNITS > 6 ? 790 : 888;
 +
 +  // Immediate stores of 1, 2 or 4 bytes to random bank columns of 48 warm
 +  // lines, offered one a cycle. Each keeps off the doublewords of the twelve
 +  // stores before it, so only the drain and the bank reads limit the rate.
-+  task automatic store_rate_stream();
++  task automatic store_rate_stream(bit [3:0] columns, int limit);
 +    bit [37:0] lines [$];
 +    lsu_op     ops [$];
 +    lsu_op     op;
@@ -36,7 +37,11 @@ index 286f178..e6d17fc 100644
 +    int        misses;
 +    int        column;
 +    int        size;
++    int        choices [$];
 +
++    for (int c = 0; c < 4; c++)
++      if (columns[c])
++        choices.push_back(c);
 +    if (cycle_limit < cycle + 20000)
 +      cycle_limit = cycle + 20000;
 +    miss_ready_pct  = 100;
@@ -45,12 +50,13 @@ index 286f178..e6d17fc 100644
 +    for (int s = 0; s < RATE_LINES; s++)
 +      lines.push_back(line_of(TAG_RATE, s));
 +    foreach (lines[i])
-+      warm_line(lines[i]);
++      if (find_way(lines[i]) < 0)
++        warm_line(lines[i]);
 +    wait_quiet(16);
 +
 +    // stores, the column drawn before the doubleword
 +    for (int i = 0; i < RATE_STORES; i++) begin
-+      column = rng.below(4);
++      column = choices[rng.below(choices.size())];
 +      size   = rng.below(3);
 +      do begin
 +        line       = lines[rng.below(RATE_LINES)];
@@ -97,32 +103,42 @@ index 286f178..e6d17fc 100644
 +        last = ops[i].accept_cycle;
 +    rate  = (longint'(RATE_STORES) * 1000) / (last - first + 1);
 +    bound = (975 * NUM_UNITS) / 6;
-+    if (bound > RATE_NARROW)
-+      bound = RATE_NARROW;
-+    $display("BENCH %s: %0d stores in %0d cycles, %0d per 1000 cycles, bound %0d",
-+             test_name, RATE_STORES, last - first + 1, rate, bound);
++    if (bound > limit)
++      bound = limit;
++    $display("BENCH %s: columns %b, %0d stores in %0d cycles, %0d per 1000 cycles, bound %0d",
++             test_name, columns, RATE_STORES, last - first + 1, rate, bound);
 +    if (rate < bound)
-+      fail($sformatf("store rate: %0d stores per 1000 cycles with %0d units, bound %0d",
-+                     rate, NUM_UNITS, bound));
++      fail($sformatf("store rate: %0d stores per 1000 cycles to columns %b with %0d units, bound %0d",
++                     rate, columns, NUM_UNITS, bound));
++  endtask
++
++  // All four columns first, then each set of three. Only a stream that
++  // leaves a column out is slowed by a missing hold of a single column.
++  // Seven and eight units run the three-column streams slower, so their
++  // bound is lower.
++  task automatic store_rate_streams();
++    store_rate_stream(4'b1111, RATE_NARROW);
++    for (int c = 0; c < 4; c++)
++      store_rate_stream(4'b1111 & ~(4'b0001 << c), RATE_COLUMNS);
 +  endtask
 +
 +  task automatic test_store_rate();
-+    store_rate_stream();
++    store_rate_streams();
 +    finish_test();
 +  endtask
 +
    // ----------------------------------------------------------------------
    // Test: load latency and every access form
    // ----------------------------------------------------------------------
-@@ -2807,6 +2912,7 @@ module haast_lsu_tb;
+@@ -2807,6 +2928,7 @@ module haast_lsu_tb;
      test_dirty_bits();
      test_reset_dirty();
      test_drain_wait();
-+    store_rate_stream();
++    store_rate_streams();
      finish_test();
    endtask
  
-@@ -4705,6 +4811,7 @@ module haast_lsu_tb;
+@@ -4705,6 +4827,7 @@ module haast_lsu_tb;
          test_drain_wait();
          finish_test();
        end

@@ -584,6 +584,13 @@ Open:
   GRT-0228. The grade puts a spaced rule on its trunk nets and routed
   globally without GRT-0228 (run H2); on every clock net the rule cost
   232 ps at global route (run H1).
+- The bench's three-column narrow-store streams, which catch a missing
+  hold of any one bank column with six units, pass with six units at 898
+  to 936 operations per 1000 cycles against their bound of 888, about
+  1 % of margin, and the four single-column mutants reach 865 to 880 on
+  their slowest stream (seed 1). A stream of 3000 stores varies by about
+  15 with the draw, so a change to the bench's earlier draws can move the
+  six-unit result either way.
 - The pipeline model takes about 170 s on two threads (it was 242 to 266 s
   on a busier machine), near the five-minute limit of `make model`, and
   removing the miss request of a cancelled probe makes neither model fail
