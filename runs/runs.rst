@@ -313,3 +313,7 @@ Notes on the table:
   fae0c7a, then ``make signoff``'s groups for releases 1.0 and 1.1; both
   final databases are R12's, byte for byte, and both signed off. Its row
   is release 1.0's sign-off.
+- P21 is ``.ci/run`` from a fresh clone of 9b68aeb with an empty ``HOME``,
+  at the lowest priority beside run R23's release 1.0 build (detailed
+  route) and its first sign-off groups (21 of 21 steps, 1,150 s; the
+  eight-unit bench with the narrow-store streams took 350 s).
