@@ -523,25 +523,23 @@ flip-flop stands between every port and the SRAMs.
 
 The 900 MHz grade is implemented again from the RTL for a 1.111 ns core
 clock. Release 1.2 is the grade of release 1.1's function, released at
-commit 1171f87, and release 1.3 adds the bounded wait on the L0 drain
-(specification, section 20). The views are made by ``make grade-views`` in
-``build/grade900/views`` and read back in the same way as release 1.0's.
-The figures below are those of release 1.3, from the views of run R21,
-whose clock-leaf stage moved three flip-flops of run R20's routed database
-to other leaves (specification, section 20.2). Its port timing and clock
-latencies equal R20's to 0.1 ps. Release 1.2's figures, from run H14, are
-given in this document at commit 1171f87.
+commit 1171f87, release 1.3 adds the bounded wait on the L0 drain
+(specification, section 20), and release 1.4 the column hold for waiting
+stores (specification, section 21). The views are made by ``make
+grade-views`` in ``build/grade900/views`` and read back in the same way as
+release 1.0's. The figures below are those of release 1.4, from the views
+of run R23, a clean build. Release 1.3's figures, from run R21, are given
+in this document at commit 4ed4c68, and release 1.2's, from run H14, at
+commit 1171f87.
 
 11.1 What changes for a parent
 ------------------------------
 
 The outline, pins and layers do not change. Release 1.2's abstract LEF
 (run H14) is identical, byte for byte, to release 1.0's (run R17's), and
-release 1.3 keeps the same floorplan and pin scripts, so the top's
-floorplan and routing stay as they are. R21's LEF is R20's byte for
-byte; neither was compared with release 1.0's, because release 1.0 was not
-built in those runs. Every other
-view is new.
+releases 1.3 and 1.4 keep the same floorplan and pin scripts, so the top's
+floorplan and routing stay as they are. R23's LEF is R21's byte for byte,
+and was not compared with release 1.0's. Every other view is new.
 
 =====================  ==============================================================
 Item                   900 MHz grade
@@ -561,16 +559,16 @@ Views                  GDS, Liberty at SS and FF, netlist, SPEF at SS and FF and
 The grade's clock tree is balanced after it is built, so that its gated
 branches and SRAMs sit near the mean arrival and the data banks 45 ps after
 it (specification, section 19.3). The spread of the registers' clock
-latency, as the read-back of R21's functional-mode views reports it, is
+latency, as the read-back of R23's functional-mode views reports it, is
 given below with release 1.0's (run R13) beside it.
 
 =====  ======  ====================  ====================
-Clock  Corner  Release 1.3 (R21)     Release 1.0 (R13)
+Clock  Corner  Release 1.4 (R23)     Release 1.0 (R13)
 =====  ======  ====================  ====================
-clk    SS      304.1 to 452.7 ps     322 to 492 ps
-clk    FF      177.0 to 277.7 ps     187 to 304 ps
-pclk   SS      79.1 to 99.0 ps       81 to 101 ps
-pclk   FF      45.4 to 58.9 ps       47 to 61 ps
+clk    SS      303.3 to 439.1 ps     322 to 492 ps
+clk    FF      177.3 to 272.6 ps     187 to 304 ps
+pclk   SS      76.5 to 94.2 ps       81 to 101 ps
+pclk   FF      44.6 to 55.6 ps       47 to 61 ps
 =====  ======  ====================  ====================
 
 A parent that balances its own tree to the block's clock pin takes the
@@ -579,22 +577,22 @@ insertion delay from the grade's Liberty, not from release 1.0's.
 11.3 Port timing
 ----------------
 
-The port timing of R21's models, in the form of section 9.2, is listed
-below (ps). The west clock-to-output at SS is 16.3 ps earlier than release
-1.0's and the north input setup 31.8 ps shorter. Both follow from the
-grade's balanced tree and its repair at the shorter period, and were not
-traced further.
+The port timing of R23's models, in the form of section 9.2, is listed
+below (ps). At SS the west clock-to-output is 28.8 ps earlier than release
+1.0's, the east one 83.3 ps earlier and the north input setup 44.6 ps
+shorter. These follow from the grade's balanced tree and its repair at the
+shorter period, and were not traced further.
 
 ==========  ======  ========  ========  ===============  ===============
 Side        Corner  Setup     Hold      Clock-to-output  Clock-to-output
                                         max              min
 ==========  ======  ========  ========  ===============  ===============
-West        SS      195.2     196.7     571.3            487.0
-West        FF      111.4     151.7     358.9            297.5
-East        SS      \-        \-        608.0            440.6
-East        FF      \-        \-        356.7            270.4
-North       SS      47.0      201.6     651.2            405.6
-North       FF      -6.2      147.1     375.7            242.0
-South, APB  SS      233.3     -6.3      223.3            181.8
-South, APB  FF      122.8     8.2       123.5            104.4
+West        SS      217.5     201.4     558.8            481.3
+West        FF      148.0     142.2     353.1            295.7
+East        SS      \-        \-        487.3            433.4
+East        FF      \-        \-        291.6            263.5
+North       SS      34.2      202.8     603.5            409.8
+North       FF      -0.6      136.5     341.1            243.8
+South, APB  SS      198.5     -2.2      218.3            173.8
+South, APB  FF      101.3     9.7       120.2            98.7
 ==========  ======  ========  ========  ===============  ===============

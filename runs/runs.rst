@@ -93,6 +93,8 @@ not exist. The record of each run is in the file named in its first column.
    ``R21_clock_leaf_stage.rst`` (R21)   a3aa2d0  sign-off       +6.4     0.0      +8.2      0         0       20,641
    ``R21_clock_leaf_stage.rst`` (R22)   eba0af5  sign-off       +6.4     0.0      +8.2      0         0       20,641
    ``R21_clock_leaf_stage.rst`` (V15)   fae0c7a  sign-off       +6.4     0.0      +10.1     0         0       20,611
+   ``R23_release_1_4_run.rst`` (R23)    16086ee  sign-off       +3.2     0.0      +10.6     0         0       20,706
+   ``R23_release_1_4_run.rst`` (R23b)   9b68aeb  sign-off       +3.2     0.0      +10.6     0         0       20,706
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -317,3 +319,10 @@ Notes on the table:
   at the lowest priority beside run R23's release 1.0 build (detailed
   route) and its first sign-off groups (21 of 21 steps, 1,150 s; the
   eight-unit bench with the narrow-store streams took 350 s).
+- R23 is ``make signoff THREADS=12 RECORD=1`` from a clean clone of
+  16086ee, release 1.4 (3 h 39 min, 26 of 26 steps). It signed off
+  releases 1.0 and 1.1 with R12's databases and release 1.4 from a clean
+  grade build; its row is the grade's sign-off.
+- R23b is the grade's ``signoff run`` with ``--record`` at 9b68aeb, whose
+  bench adds the three-column streams, on R23's grade databases. It
+  passed with the same figures, and its row is that sign-off.

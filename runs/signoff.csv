@@ -19,22 +19,22 @@ haast_lsu,timed_endpoints,24654
 haast_lsu,wire_length_um,757491
 haast_lsu_900,bench_load_hit_cycles,4
 haast_lsu_900,bench_ops_per_kcycle,1000
-haast_lsu_900,bench_ops_per_kcycle_mixed,862
+haast_lsu_900,bench_ops_per_kcycle_mixed,865
 haast_lsu_900,bench_workload_end_ns,3564.1
 haast_lsu_900,bench_workload_start_ns,897.7
-haast_lsu_900,cell_area_um2,7794.05
+haast_lsu_900,cell_area_um2,7859.45
 haast_lsu_900,core_area_um2,35539.6
 haast_lsu_900,die_area_um2,37234.4
 haast_lsu_900,excepted_endpoints,720
 haast_lsu_900,exceptions,26
-haast_lsu_900,hold_slack_ns,0.008165
+haast_lsu_900,hold_slack_ns,0.01057
 haast_lsu_900,max_delays_ns,1.111
 haast_lsu_900,period_ns,1.111
-haast_lsu_900,power_mw,140.495
-haast_lsu_900,setup_slack_ns,0.006371
-haast_lsu_900,synth_cells,50648
-haast_lsu_900,timed_endpoints,24658
-haast_lsu_900,wire_length_um,787635
+haast_lsu_900,power_mw,140.401
+haast_lsu_900,setup_slack_ns,0.003218
+haast_lsu_900,synth_cells,50606
+haast_lsu_900,timed_endpoints,24674
+haast_lsu_900,wire_length_um,777894
 haast_lsu_eco,bench_load_hit_cycles,4
 haast_lsu_eco,bench_ops_per_kcycle,1000
 haast_lsu_eco,bench_ops_per_kcycle_mixed,860

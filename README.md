@@ -17,7 +17,13 @@ Release 1.2). Release 1.3, the grade with a bounded wait on the L0 drain,
 is signed off as well: run R21, its clean build R20 continued through
 the grade's new clock-leaf stage, gave SIGNOFF PASS for the grade with
 every project check passing, and run R22, a clean build, gave the same
-final database and SIGNOFF PASS again (section Release 1.3).
+final database and SIGNOFF PASS again (section Release 1.3). Release 1.4,
+release 1.3 with stores held from the oldest L0 entry's bank column while
+a store waits, is signed off: one `make signoff` from a clean checkout of
+commit 16086ee (run R23) gave SIGNOFF PASS for releases 1.0 and 1.1 and
+for release 1.4, with every project check passing on each, and the
+grade's sign-off at 9b68aeb, whose bench adds the three-column streams,
+passed on R23's databases (section Release 1.4).
 
 ![Routed block](doc/images/routed.png)
 
@@ -36,10 +42,11 @@ release 1.0 stays buildable as it was signed off.
 
 | Release | Commit | Content | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792), R17 (c3eeb62), R19 (1171f87, the first build with the mirroring in a session of its own) and V15 (clean checkout of fae0c7a, R12's database again) |
-| 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13, R19 (1171f87) and V15 (fae0c7a); on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
+| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792), R17 (c3eeb62), R19 (1171f87, the first build with the mirroring in a session of its own), V15 (clean checkout of fae0c7a) and R23 (clean checkout of 16086ee) |
+| 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13, R19 (1171f87), V15 (fae0c7a) and R23 (16086ee); on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
 | 1.2 | 1171f87 | release 1.1's function implemented again for a 900 MHz core clock | SIGNOFF PASS, 28 checks passed, 8 of 8 project steps, in one `make signoff` with releases 1.0 and 1.1 (26 of 26 steps) | R19 (clean checkout of 1171f87); first signed off in H14 (3383a5b), the same final database; H1 to H15 (grade runs), R17 |
 | 1.3 | 0104590 | the 900 MHz grade with the L0 drain's waits bounded (interface specification, sections 16 and 17) | SIGNOFF PASS, 28 checks passed, 6 of 6 project steps | R21 (the clock-leaf stage of a3aa2d0 on R20's routed database, signed off at 0104590); R22 (clean checkout of a23fe24, moved to eba0af5 before the clock-leaf stage: R21's final database, signed off again); R20 (clean checkout of 8fa40c8, failed the clock-pin slew) |
+| 1.4 | 9b68aeb | release 1.3 with stores held from the oldest L0 entry's bank column while a store waits in cycle 2 (interface specification, section 16) | SIGNOFF PASS, 28 checks passed, 8 of 8 project steps, in one `make signoff` with releases 1.0 and 1.1 (26 of 26 steps) | R23 (clean checkout of 16086ee, the same RTL); R23b (the grade's sign-off at 9b68aeb, whose bench adds the three-column streams, on R23's databases) |
 
 Release 1.1 changes one rule at the registers. When more than one unit ends
 with an address error in one cycle, `ERR_EA_LO`, `ERR_EA_HI` and `ERR_INFO`
@@ -360,9 +367,78 @@ The picture shows R21's final database, drawn by `flow/picture.py` in the
 ECO stage of commit a3aa2d0: release 1.0's floorplan, macros and pins
 with the grade's own placement.
 
+## Release 1.4
+
+Release 1.4 keeps the L0 drain at pace with stores that wait in cycle 2.
+A store that is eligible and loses the grant still keeps its bank column
+from the drain, so with seven or eight units several waiting stores could
+keep the oldest L0 entries in the buffer, and a stream of narrow stores ran
+at 621 to 718 operations per 1000 cycles. In release 1.4, while an
+eligible store loses the grant and L0 holds four entries or more, stores of
+the oldest entry's bank column are held for the next cycle, so that entry
+drains (specification, section 21; interface specification, section 16).
+Loads are not held. The RTL and bench changes are the patches
+`eco/rate_rtl.patch` and `eco/rate_tb.patch`, which the grade's copy takes
+after release 1.3's, and the grade's make targets build release 1.4.
+Releases 1.0 to 1.3 keep their RTL and databases.
+
+Release 1.4 is implemented again from synthesis by the grade's flow,
+clock-leaf stage included, rather than by an ECO on release 1.3's
+database, so no ECO script or patch belongs to it. Release 1.4 is commit
+9b68aeb. Run R23, `make signoff THREADS=12 RECORD=1` from a clean clone of
+16086ee with an empty build folder (3 h 39 min), built releases 1.0, 1.1
+and 1.4 and signed off all three, with every project step passing
+(`runs/R23_release_1_4_run.rst`):
+
+    SIGNOFF PASS haast_lsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS haast_lsu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS haast_lsu_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    26 passed, 0 failed in 13155 s
+
+Releases 1.0 and 1.1 came out as R12's databases, byte for byte. R23's
+mutant check left a survivor in the new logic (bit 3 of the column hold
+stuck at 0), so commit 9b68aeb adds narrow-store streams over three of the
+four columns to the bench. The RTL did not change, and run R23b, the
+grade's whole `signoff run` at 9b68aeb on R23's databases, gave SIGNOFF
+PASS with the mutant caught and R23's figures. The figures below are
+R23's unless a row says otherwise.
+
+| Item | Target | Release 1.4, run R23 | Run |
+|---|---|---|---|
+| Narrow-store stream, six to eight units | the bench's bound: 900 operations per 1000 cycles | 931 to 968 (release 1.3: 621 to 952) | `store_rate`, `make grade-bench-units8` and simulations of five to eight units (specification, section 2.2) |
+| Three-column streams, six units | the bench's bound: 888 | 898 to 936 | bench `fill_evict`, R23b |
+| EVICT behind a byte store and one load a cycle; store short of L0 room, eight units | the bench's bounds, as release 1.3 | beat 0 at 8 cycles, beat 1 at 11; store done at 8 | `make grade-bench-units8` in CI run P21 (eight units), bench `fill_evict` (six) |
+| Setup WNS at SS, 900 MHz | 0 | +3.22 ps | signoff slack, R23 |
+| Hold WNS at FF and SS | 0 | +10.57 ps, +21.35 ps | signoff slack, R23 |
+| Clock-pin slew at TT | at most 60 ps | 48.6 ps; the clock-leaf stage moved nothing | signoff clocks, R23 |
+| Port-register skew at SS | 55.6 ps | 36.3 ps | signoff clocks, R23 |
+| IR drop, power on the workload at SS | 3 %; none | 2.59 %; 140.4 mW, estimate | signoff ir, power, R23 |
+| Router markers, DRC, LVS, equivalence | clean; pass | 0, 0, clean, pass | signoff routing, drc, lvs, equiv, R23 |
+| Bench; coverage; mutants (full, control draw) | all pass; 90 %; 85 %, 70 % | 16 of 16; 100 %, 99.65 %; 96.7 %, 100 % (R23's bench: 93.3 %) | signoff bench, coverage, mutants, R23b |
+| Throughput, sustained and mixed | 1000; none | 1000; 865 | signoff bench, R23 |
+| Instances outside the approved list; SLVT share | 0; at most 35 % | 0; 5.3 % of 60,909 cells | `make grade-compliance`, R23 |
+| Scan shift, four-state reset, floorplan check, views | pass | 9 chains and 5,132 flip-flops; no output unknown; pass; pass | `make grade-scan-sim`, `grade-reset-sim`, `grade-check-floorplan`, `grade-views`, `grade-test-views`, R23 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS haast_lsu_900, 28 passed | signoff, R23 and R23b |
+
+![Routed release 1.4, run R23](doc/images/grade_r23.png)
+
+The picture shows R23's final database, drawn by `flow/picture.py` in the
+ECO stage of commit 16086ee: release 1.0's floorplan, macros and pins
+with the grade's own placement.
+
 ## Closed and open
 
 Closed:
+- Release 1.4: one `make signoff` from a clean checkout of 16086ee (run
+  R23, 26 of 26 steps) gave SIGNOFF PASS for `haast_lsu`, `haast_lsu_eco`
+  and `haast_lsu_900`, with every project check passing on each. Releases
+  1.0 and 1.1 came out as R12's databases, and the grade's sign-off at
+  9b68aeb (run R23b), with the three-column streams in the bench, passed
+  on R23's databases with the same figures. The grade's rows in
+  `runs/signoff.csv` are R23's. The bench's narrow-store streams
+  (`store_rate`) pass with five to eight units and fail on release 1.3's
+  RTL with seven and eight, and release 1.4's hold margin at FF is
+  10.57 ps, which meets the ECO stage's target.
 - Release 1.3: `make grade-gds` at a3aa2d0 on R20's databases (run R21)
   gave SIGNOFF PASS for `haast_lsu_900` at 0104590, with the views, scan
   shift, reset simulation, compliance report and floorplan check passing.
@@ -372,8 +448,7 @@ Closed:
   same checks passing.
   The clock-leaf stage took the clock-pin slew at TT from 63.4 ps (run
   R20, 8fa40c8) to 52.5 ps, and its stop fires on R20's routed database
-  when no leaf is in reach. The grade's rows in `runs/signoff.csv` are
-  R21's.
+  when no leaf is in reach.
 - The L0 drain's waits are bounded in release 1.3's RTL (`drain_wait`
   case of the bench, six and eight units, failing on release 1.2's RTL and
   passing on release 1.3's), and the interface specification states the
@@ -447,7 +522,14 @@ Closed:
 Open:
 - Release 1.3's hold margin is 8.17 ps at FF, under the ECO stage's 10 ps
   target, which two paths from `rp2_go` missed at 8.1 ps after its Vt
-  swaps.
+  swaps. Release 1.4's build meets it (10.57 ps).
+- Release 1.4's setup margin is 3.2 ps at SS (run R23), against 6.4 ps
+  in release 1.3. Only one clean build of release 1.4 has run, so its
+  repeatability is not shown; release 1.3's flow repeated byte for byte
+  (runs R20b and R22).
+- Releases 1.0 to 1.3, as released, let stores that wait in cycle 2 keep
+  the drain below one entry a cycle with seven or eight units (figures in
+  the narrow-store item below). Release 1.4 mends it.
 - The clock balance still judges a leaf on the placement estimate, so a
   build can route a leaf over the slew limit; the clock-leaf stage mends
   that on the routed database, at the cost of a detailed route of the
@@ -459,15 +541,12 @@ Open:
   long as one load a cycle reads the bank column of an L0 entry of its set
   and way, which can deadlock a system that polls a flag in that column.
   Release 1.3 mends it.
-- No whole `make signoff` has run since commit 1171f87. At fae0c7a and
-  eba0af5 (whose later commits change documents alone) the three levels
-  were built from empty build folders and signed off in two runs side by
-  side, with the steps of `make signoff`: run V15 for releases 1.0 and 1.1
-  (SIGNOFF PASS for both, R12's two databases byte for byte, 16 of 16
-  steps) and run R22 for the grade.
+- The last whole `make signoff` ran at 16086ee (run R23). Commit
+  9b68aeb changes only the grade's bench, and its grade sign-off ran on
+  R23's databases (R23b), not in a new `make signoff`.
 - Release 1.2's setup margin is 2.0 ps at SS (runs H14 and R19), on the
   clock-gate check of `u_align.u_wp1_gate`; release 1.3's is 6.4 ps
-  (R21).
+  (R21) and release 1.4's 3.2 ps (R23).
 - Release 1.1's ECO is signed off only on R12's release 1.0 database
   (runs R8, R11 to R13, R16, R17 and R19). On a build like R9's (run R14) its sign-off failed
   setup by 2.2 ps (`gen_unit[0].u_unit.address_fault_reg` to
@@ -670,7 +749,8 @@ thread counts (eight each). `RECORD=1` makes each sign-off write its
 figures to `runs/signoff.csv`. It runs outside CI. Releases 1.0 and 1.1
 took 2 h 7 min on twelve threads in run R13 and 2 h 24 min in run R16,
 whose grade group was stopped by hand. The whole target with the grade
-took 4 h 48 min in run R19 (1171f87), with only a CI dry run beside it
+took 3 h 39 min in run R23 (16086ee), with a CI dry run and bench
+simulations beside it, 4 h 48 min in run R19 (1171f87), with only a CI dry run beside it
 for 17 minutes, and 4 h 45 min in run R17 (c3eeb62), beside other runs at
 lower priority; the grade's group sets its length. A clean `make grade-gds`
 took 2 h 50 min on eight threads in run H14 beside R17, and 2 h 11 min on eight threads in runs H11 and
