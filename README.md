@@ -673,6 +673,11 @@ Open:
   their slowest stream (seed 1). A stream of 3000 stores varies by about
   15 with the draw, so a change to the bench's earlier draws can move the
   six-unit result either way.
+- The bench's `fill_evict` run fails with eight units, on release 1.3's
+  RTL as on release 1.4's, at its split guard (splits reached only units
+  0 to 5), because the case steers its split stores for six units. Only
+  the `drain_wait` and `store_rate` cases run with eight units
+  (`make grade-bench-units8`).
 - The pipeline model takes about 170 s on two threads (it was 242 to 266 s
   on a busier machine), near the five-minute limit of `make model`, and
   removing the miss request of a cancelled probe makes neither model fail
