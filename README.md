@@ -406,7 +406,7 @@ R23's unless a row says otherwise.
 | Item | Target | Release 1.4, run R23 | Run |
 |---|---|---|---|
 | Narrow-store stream, six to eight units | the bench's bound: 900 operations per 1000 cycles | 931 to 968 (release 1.3: 621 to 952) | `store_rate`, `make grade-bench-units8` and simulations of five to eight units (specification, section 2.2) |
-| Three-column streams, six units | the bench's bound: 888 | 898 to 936 | bench `fill_evict`, R23b |
+| Three-column streams, six units | the bench's bound: 888 | 898 to 936 | simulations of `store_rate` (seeds 1 to 4) and `fill_evict` (seeds 1 and 2) at 9b68aeb; `fill_evict` passed in R23b |
 | EVICT behind a byte store and one load a cycle; store short of L0 room, eight units | the bench's bounds, as release 1.3 | beat 0 at 8 cycles, beat 1 at 11; store done at 8 | `make grade-bench-units8` in CI run P21 (eight units), bench `fill_evict` (six) |
 | Setup WNS at SS, 900 MHz | 0 | +3.22 ps | signoff slack, R23 |
 | Hold WNS at FF and SS | 0 | +10.57 ps, +21.35 ps | signoff slack, R23 |
