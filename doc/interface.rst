@@ -407,14 +407,15 @@ older operation that it is ordered against (section 10) is unfinished, no
 older operation with an address error matches its bytes in address bits 43:3
 in its cycle 2 (section 4.2), no older operation that is in cycle 2 at the
 same time conflicts with it, no store waits for L0 room in its cycle 2 or the
-cycle before, no store lost the grant in the cycle before while L0 held four
-entries or more (section 16), and no fill-port command is in progress. Two operations conflict
-when both are loads that are not split, both are stores that are not split,
-either one is split, both read the same bank column PA[4:3] or both are update
-forms. Every access except a store of a whole aligned doubleword reads its
-column. Otherwise the operation waits, in cycle 0 for its reads and in cycle 2
-for its memory access. An access that misses repeats cycles 2 to 4 after its
-line's FILL beat 1 has been written.
+cycle before, for a store that reads a bank column no other store lost the
+grant in the cycle before its cycle 2 while L0 held four entries or more
+(section 16), and no fill-port command is in progress. Two operations
+conflict when both are loads that are not split, both are stores that are
+not split, either one is split, both read the same bank column PA[4:3] or
+both are update forms. Every access except a store of a whole aligned
+doubleword reads its column. Otherwise the operation waits, in cycle 0 for
+its reads and in cycle 2 for its memory access. An access that misses
+repeats cycles 2 to 4 after its line's FILL beat 1 has been written.
 
 9.4 Throughput
 --------------
