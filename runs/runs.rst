@@ -95,6 +95,7 @@ not exist. The record of each run is in the file named in its first column.
    ``R21_clock_leaf_stage.rst`` (V15)   fae0c7a  sign-off       +6.4     0.0      +10.1     0         0       20,611
    ``R23_release_1_4_run.rst`` (R23)    16086ee  sign-off       +3.2     0.0      +10.6     0         0       20,706
    ``R23_release_1_4_run.rst`` (R23b)   9b68aeb  sign-off       +3.2     0.0      +10.6     0         0       20,706
+   ``R24_release_1_4_run.rst`` (R24)    76d40e4  sign-off       +3.2     0.0      +10.6     0         0       20,706
    ===================================  =======  =============  =======  =======  ========  ========  ======  =========
 
 Notes on the table:
@@ -326,3 +327,9 @@ Notes on the table:
 - R23b is the grade's ``signoff run`` with ``--record`` at 9b68aeb, whose
   bench adds the three-column streams, on R23's grade databases. It
   passed with the same figures, and its row is that sign-off.
+- R24 is ``make signoff THREADS=12 RECORD=1`` from a clean clone of
+  76d40e4, which differs from 9b68aeb only in documents and run records
+  (3 h 40 min, 26 of 26 steps). The placed, clock-tree, routed and final
+  databases that its record compares, the three final ones among them, are
+  R23's byte for byte, and the figures that it recorded are the committed
+  ones. Its row is the grade's sign-off.
