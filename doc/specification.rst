@@ -1698,8 +1698,9 @@ Releases 1.0 to 1.3 keep their RTL and databases.
 
 Release 1.4 is built by the grade's flow of sections 19.3 and 20.2 from
 the synthesis of its patched RTL, not by an ECO on release 1.3's
-database. In its clean build (run R23) the clock-leaf stage found no clock
-pin over 55 ps, the slowest at 48.6 ps at TT, and moved nothing. The ECO
+database. Its two clean builds (runs R23 and R24) gave the same placed,
+routed and final databases byte for byte. In each, the clock-leaf stage found no clock pin over
+55 ps, the slowest at 48.6 ps at TT, and moved nothing. The ECO
 stage set two Vt swaps for hold, which took hold at FF from 8.1 to
 10.6 ps. Sign-off gave setup +3.2 ps at SS, hold +10.6 ps at FF and
 +21.4 ps at SS, port-register skew 36.3 ps and clock-pin slew 48.6 ps.

@@ -76,8 +76,14 @@ grade, R23b's). The grade's excerpt is
 ``runs/reports/R24_grade_signoff.txt``. Its mutant check caught 29 of 30
 mutants (96.7 %), with the column-hold mutant that survived R23 caught by
 the three-column streams, and the one survivor is the tag-clear constant
-listed in the README since release 1.0. Its line and branch coverage
+that the README lists as open. Its line and branch coverage
 were 100 % (632 of 632) and 99.66 % (293 of 294).
+
+Of the 263 item lines in the grade's sign-off report, with the build
+folder's name taken out, two differ from R23's: the mutant score above,
+and the share of a run with ``rst_n`` low (0.0924 against 0.0998 %), which
+follows the bench's added streams. The grade's compliance report is R23's
+byte for byte.
 
 .. table:: Table 2. Sign-off of release 1.4, R24
 

@@ -21,9 +21,10 @@ final database and SIGNOFF PASS again (section Release 1.3). Release 1.4,
 release 1.3 with stores held from the oldest L0 entry's bank column while
 a store waits, is signed off: one `make signoff` from a clean checkout of
 commit 16086ee (run R23) gave SIGNOFF PASS for releases 1.0 and 1.1 and
-for release 1.4, with every project check passing on each, and the
-grade's sign-off at 9b68aeb, whose bench adds the three-column streams,
-passed on R23's databases (section Release 1.4).
+for release 1.4, with every project check passing on each, and a second
+clean `make signoff`, from commit 76d40e4 with 9b68aeb's bench (run R24),
+gave the same verdicts with R23's databases byte for byte (section
+Release 1.4).
 
 ![Routed block](doc/images/routed.png)
 
@@ -42,11 +43,11 @@ release 1.0 stays buildable as it was signed off.
 
 | Release | Commit | Content | Sign-off | Runs |
 |---|---|---|---|---|
-| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792), R17 (c3eeb62), R19 (1171f87, the first build with the mirroring in a session of its own), V15 (clean checkout of fae0c7a) and R23 (clean checkout of 16086ee) |
-| 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13, R19 (1171f87), V15 (fae0c7a) and R23 (16086ee); on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
+| 1.0 | 3672360 | the block as first signed off | SIGNOFF PASS, 29 checks passed, 8 of 8 project steps | R8 (clean checkout of 3672360); rebuilt and signed off again in R9 to R12 (R9 from 28ca70a, R12 from 34a53ff), and with R12's database in R16 (8a40792), R17 (c3eeb62), R19 (1171f87, the first build with the mirroring in a session of its own), V15 (clean checkout of fae0c7a), R23 (clean checkout of 16086ee) and R24 (clean checkout of 76d40e4) |
+| 1.1 | 34a53ff | release 1.0 with the error record taking the oldest of several same-cycle address errors | SIGNOFF PASS, 30 checks passed, and SIGNOFF PASS of release 1.0, 17 of 17 project steps | R12 (clean checkout of 34a53ff); first routed clean in R11; repeated in R13, R19 (1171f87), V15 (fae0c7a), R23 (16086ee) and R24 (76d40e4); on a release 1.0 build like R9's it failed setup and slew (R14), and with the closing step of 5408ce9 fails only its goal of no resized cell (R15a) |
 | 1.2 | 1171f87 | release 1.1's function implemented again for a 900 MHz core clock | SIGNOFF PASS, 28 checks passed, 8 of 8 project steps, in one `make signoff` with releases 1.0 and 1.1 (26 of 26 steps) | R19 (clean checkout of 1171f87); first signed off in H14 (3383a5b), the same final database; H1 to H15 (grade runs), R17 |
 | 1.3 | 0104590 | the 900 MHz grade with the L0 drain's waits bounded (interface specification, sections 16 and 17) | SIGNOFF PASS, 28 checks passed, 6 of 6 project steps | R21 (the clock-leaf stage of a3aa2d0 on R20's routed database, signed off at 0104590); R22 (clean checkout of a23fe24, moved to eba0af5 before the clock-leaf stage: R21's final database, signed off again); R20 (clean checkout of 8fa40c8, failed the clock-pin slew) |
-| 1.4 | 9b68aeb | release 1.3 with stores held from the oldest L0 entry's bank column while a store waits in cycle 2 (interface specification, section 16) | SIGNOFF PASS, 28 checks passed, 8 of 8 project steps, in one `make signoff` with releases 1.0 and 1.1 (26 of 26 steps) | R23 (clean checkout of 16086ee, the same RTL); R23b (the grade's sign-off at 9b68aeb, whose bench adds the three-column streams, on R23's databases) |
+| 1.4 | 9b68aeb | release 1.3 with stores held from the oldest L0 entry's bank column while a store waits in cycle 2 (interface specification, section 16) | SIGNOFF PASS, 28 checks passed, 8 of 8 project steps, in one `make signoff` with releases 1.0 and 1.1 (26 of 26 steps) | R23 (clean checkout of 16086ee, the same RTL); R23b (the grade's sign-off at 9b68aeb, whose bench adds the three-column streams, on R23's databases); R24 (clean checkout of 76d40e4, 9b68aeb's RTL and bench, R23's databases byte for byte) |
 
 Release 1.1 changes one rule at the registers. When more than one unit ends
 with an address error in one cycle, `ERR_EA_LO`, `ERR_EA_HI` and `ERR_INFO`
@@ -400,10 +401,19 @@ mutant check left a survivor in the new logic (bit 3 of the column hold
 stuck at 0), so commit 9b68aeb adds narrow-store streams over three of the
 four columns to the bench. The RTL did not change, and run R23b, the
 grade's whole `signoff run` at 9b68aeb on R23's databases, gave SIGNOFF
-PASS with the mutant caught and R23's figures. The figures below are
-R23's unless a row says otherwise.
+PASS with the mutant caught and R23's figures.
 
-| Item | Target | Release 1.4, run R23 | Run |
+Run R24, `make signoff THREADS=12 RECORD=1` from a clean clone of 76d40e4
+(9b68aeb's RTL and bench; the later commits change documents and run
+records only), with an empty build folder, passed 26 of 26 steps in
+13,198 s with the same three SIGNOFF PASS verdicts
+(`runs/R24_release_1_4_run.rst`). Its final databases of releases 1.0,
+1.1 and 1.4, and release 1.4's placed, clock-tree, global-route and routed
+databases, are R23's byte for byte, and the figures that it recorded are
+the committed ones, so the figures below are R23's and R24's unless a
+row says otherwise.
+
+| Item | Target | Release 1.4, runs R23 and R24 | Run |
 |---|---|---|---|
 | Narrow-store stream, six to eight units | the bench's bound: 900 operations per 1000 cycles | 931 to 968 (release 1.3: 621 to 952) | `store_rate`, `make grade-bench-units8` and simulations of five to eight units (specification, section 2.2) |
 | Three-column streams, six units | the bench's bound: 888 | 898 to 936 | simulations of `store_rate` (seeds 1 to 4) and `fill_evict` (seeds 1 and 2) at 9b68aeb; `fill_evict` passed in R23b |
@@ -414,11 +424,11 @@ R23's unless a row says otherwise.
 | Port-register skew at SS | 55.6 ps | 36.3 ps | signoff clocks, R23 |
 | IR drop, power on the workload at SS | 3 %; none | 2.59 %; 140.4 mW, estimate | signoff ir, power, R23 |
 | Router markers, DRC, LVS, equivalence | clean; pass | 0, 0, clean, pass | signoff routing, drc, lvs, equiv, R23 |
-| Bench; coverage; mutants (full, control draw) | all pass; 90 %; 85 %, 70 % | 16 of 16; 100 %, 99.65 %; 96.7 %, 100 % (R23's bench: 93.3 %) | signoff bench, coverage, mutants, R23b |
+| Bench; coverage; mutants (full, control draw) | all pass; 90 %; 85 %, 70 % | 16 of 16; 100 %, 99.66 %; 96.7 %, 100 % (R23's bench: 93.3 %) | signoff bench, coverage, mutants, R23b and R24 |
 | Throughput, sustained and mixed | 1000; none | 1000; 865 | signoff bench, R23 |
 | Instances outside the approved list; SLVT share | 0; at most 35 % | 0; 5.3 % of 60,909 cells | `make grade-compliance`, R23 |
 | Scan shift, four-state reset, floorplan check, views | pass | 9 chains and 5,132 flip-flops; no output unknown; pass; pass | `make grade-scan-sim`, `grade-reset-sim`, `grade-check-floorplan`, `grade-views`, `grade-test-views`, R23 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS haast_lsu_900, 28 passed | signoff, R23 and R23b |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS haast_lsu_900, 28 passed | signoff, R23, R23b and R24 |
 
 ![Routed release 1.4, run R23](doc/images/grade_r23.png)
 
@@ -429,6 +439,11 @@ with the grade's own placement.
 ## Closed and open
 
 Closed:
+- Release 1.4 is repeatable and signed off with its final bench: a second
+  clean `make signoff`, from 76d40e4 (run R24, 26 of 26 steps), gave
+  SIGNOFF PASS for all three levels with every project check passing, the
+  three final databases of R23 byte for byte and the committed figures,
+  and its mutant check caught the column-hold mutant (96.7 %).
 - Release 1.4: one `make signoff` from a clean checkout of 16086ee (run
   R23, 26 of 26 steps) gave SIGNOFF PASS for `haast_lsu`, `haast_lsu_eco`
   and `haast_lsu_900`, with every project check passing on each. Releases
@@ -523,10 +538,8 @@ Open:
 - Release 1.3's hold margin is 8.17 ps at FF, under the ECO stage's 10 ps
   target, which two paths from `rp2_go` missed at 8.1 ps after its Vt
   swaps. Release 1.4's build meets it (10.57 ps).
-- Release 1.4's setup margin is 3.2 ps at SS (run R23), against 6.4 ps
-  in release 1.3. Only one clean build of release 1.4 has run, so its
-  repeatability is not shown; release 1.3's flow repeated byte for byte
-  (runs R20b and R22).
+- Release 1.4's setup margin is 3.2 ps at SS (runs R23 and R24, the
+  same database), against 6.4 ps in release 1.3.
 - Releases 1.0 to 1.3, as released, let stores that wait in cycle 2 keep
   the drain below one entry a cycle with seven or eight units (figures in
   the narrow-store item below). Release 1.4 mends it.
@@ -541,9 +554,6 @@ Open:
   long as one load a cycle reads the bank column of an L0 entry of its set
   and way, which can deadlock a system that polls a flag in that column.
   Release 1.3 mends it.
-- The last whole `make signoff` ran at 16086ee (run R23). Commit
-  9b68aeb changes only the grade's bench, and its grade sign-off ran on
-  R23's databases (R23b), not in a new `make signoff`.
 - Release 1.2's setup margin is 2.0 ps at SS (runs H14 and R19), on the
   clock-gate check of `u_align.u_wp1_gate`; release 1.3's is 6.4 ps
   (R21) and release 1.4's 3.2 ps (R23).
