@@ -106,5 +106,6 @@ byte for byte.
 
 - Release 1.4's setup margin is still 3.2 ps at SS. R24 repeats the
   build, so it shows that margin again and does not widen it.
-- The CI dry run was not repeated beside R24. The landing of f528661
-  passed CI in 1,141 s, and 76d40e4 changes only documents.
+- No CI dry run ran beside R24. After it, run P22, ``.ci/run`` from a
+  fresh clone of 7078ba5 with an empty ``HOME`` on an otherwise idle
+  machine, passed 21 of 21 steps in 1,144 s.

@@ -333,3 +333,5 @@ Notes on the table:
   databases that its record compares, the three final ones among them, are
   R23's byte for byte, and the figures that it recorded are the committed
   ones. Its row is the grade's sign-off.
+- P22 is ``.ci/run`` from a fresh clone of 7078ba5 with an empty ``HOME``,
+  on an otherwise idle machine after R24 (21 of 21 steps, 1,144 s).

@@ -613,7 +613,9 @@ Open:
   in every clean build so far, but it can change for the same cause, and
   moving it would change release 1.0's placement, so it stays. The grade
   mirrors no cells.
-- CI time varies with the machine and the load. Run P21, `.ci/run` from a
+- CI time varies with the machine and the load. Run P22, `.ci/run` from a
+  fresh clone of 7078ba5 with an empty `HOME` on an otherwise idle
+  machine, passed 21 of 21 steps in 1,144 s. Run P21, `.ci/run` from a
   fresh clone of 9b68aeb with an empty `HOME`, at the lowest priority
   beside run R23's release 1.0 build, passed 21 of 21 steps in 1,150 s.
   Run P20, `.ci/run` from a
